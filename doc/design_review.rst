@@ -1,0 +1,177 @@
+..
+   ============================================================================
+   design_review.rst
+   Review findings of the tau plan and their cover
+   ============================================================================
+
+=====================================
+tau design review
+=====================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was worked through with concrete cases for ordinary operation, for limits, errors and
+mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan, and
+S1 to S3 from the review of the corrected plan. Each finding below gives the failing case, its
+severity, the fix now in the specification, the run that covers it and its state. The runs named
++test= are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - At four lanes, a user of 10 candidates and 137 items followed by one of 64 and 500. Tile 2
+       of the first user is partial, and gating lanes 2 and 3 from its first frame stops the last
+       frames of tile 1 in those lanes, so candidates 6 and 7 are wrong or missing and every later
+       beat count and res_tlast slips.
+     - high
+     - Each item carries its valid bit, lane mask, model, segment number and end flags, and every
+       stage group is gated by its own staged copy. A user ends at its last result write.
+     - +test=review with that pair, and C = 5 and C = 1 after C = 4 at N = 1 and 50, checking
+       every result, beat count and tlast. Assertion that each stage gate equals its staged mask.
+     - planned
+   * - R2
+     - A user of model 0 followed by one of model 1. Reloading biases, layer 2 weights, shifts and
+       scales at user start changes them while the last item of the model 0 user still needs them
+       for three frames.
+     - high
+     - One register set per model, loaded when the model is published. Every stage selects the set
+       and the layer 1 words by the model of its item.
+     - +test=models, alternating models with different shifts and scales, bit for bit.
+     - planned
+   * - R3
+     - Rewriting a model while its users stream. Per-word commits let a user start between two words
+       and mix old and new weights, and a commit that waits for the user holds the register port
+       for up to 1.43 ms, with status reads behind it.
+     - high
+     - Ready and busy bits per model. A commit to a ready or busy model, or a ready set while busy,
+       is dropped with commit_error, and users start only while ready. No access waits on the
+       computation.
+     - +test=reload, a reload of model 1 during model 1 traffic with every user matching the old or
+       the new model, and a status read during a long user with the sink stalled, acknowledged
+       within 12 clk_csr cycles.
+     - planned
+   * - R4
+     - The sink stalls with res_tvalid high, so the output group's gate is closed, and a core reset
+       never clocks it. A dropped user's beat leaves after the reset, and a held history beat
+       becomes item 0 of the next user.
+     - high
+     - Every clock gate of a group with a reset is forced open while its domain is in reset.
+     - +test=core_reset, a reset in mid-traffic with the sink stalled, res_tvalid low in the first
+       cycle after release. The four-state reset simulation after random scan loads.
+     - planned
+   * - R5
+     - A one-cycle csr reset while the core holds its acknowledge lets a read in the first cycle
+       after the reset see the old acknowledge and old data. A core reset just after an
+       acknowledge repeats a commit with a cleared staging register.
+     - high
+     - The register bridge is one reset domain on rst_csr_n, synchronized into both clocks. The
+       core side captures address and data once, at the synchronized request edge. After a csr
+       reset no request is taken until the synchronized acknowledge reads low.
+     - +test=csr_reset and +test=reset_phase, one-cycle csr resets and short core resets at many
+       phases around an acknowledge, each followed by a read in the first cycle after the reset,
+       every request run once with the right data. Sign-off crossings check.
+     - planned
+   * - R6
+     - rst_n falls between edges k and k + 1. With only a two-flop synchronizer the readies stay
+       high until the logic resets at k + 3, so a beat is accepted on the edge where its register
+       resets.
+     - medium
+     - Ready, valid and acknowledge flops are reset one cycle ahead of the logic and released with
+       it. The interface document gives the entry and exit latencies.
+     - +test=reset_phase, both resets at every cycle phase with the sources always valid, asserting
+       no handshake on an edge where the logic behind it is in reset.
+     - planned
+   * - R7
+     - A serial scaler that reads acc[e] at cycle e of the next frame reads acc[14] and acc[15]
+       after the next item's pooling has restarted them, in any user with several segments.
+     - medium
+     - The scaler starts the cycle after the segment's last pooling add and reads every
+       accumulator before its next add.
+     - +test=extremes, one-item segments and extreme data against the model. Assertion that no
+       accumulator restarts before the scaler has read it.
+     - planned
+   * - R8
+     - The north row of ten macros, the result macro, a 15 um strip and the channels needs 299 um
+       with tapped 14 um channels against a 251 um core. Narrower channels leave rows without taps
+       and no room for the hold buffers, and the result macro cannot face the lanes unrotated.
+     - high
+     - Five facing pairs from the west core edge with tapped channels of at least 14 um (237.2 um).
+       Input strip and west pins below the row. Result macro below the row on the east side in MY,
+       facing the output strip.
+     - Floorplan run with macro placement and taps, sign-off early checks on the placed DEF, and
+       the CI floorplan check of orientations and keep-outs.
+     - planned
+   * - R9
+     - A 530 ps stage budget assumes LVT flops and no clock derate. With RVT scan flops at SS and the
+       clock path derate a stage has about 480 ps, so 18 gate levels miss by about 45 ps and the Vt
+       recovery could not keep flops RVT.
+     - medium
+     - Stages budgeted at about 480 ps and about 16 gate levels.
+     - Trial placement at SS with RVT scan flops and the 5% derates, worst slack per stage, then
+       the Vt mix after recovery with slack kept (runs record).
+     - planned
+   * - R10
+     - Sign-off holds port registers within 34 ps of the mean arrival. A tree with lane flops at 320
+       to 345 ps and strip registers at 375 ps meets insertion and skew but fails that check.
+     - medium
+     - Port-path registers within 25 ps of the mean clk arrival at SS and FF, balanced with the
+       lanes as one group.
+     - Sign-off timing, clocks and port skew items after the clock tree, and the project's arrival
+       report of the strip registers.
+     - planned
+   * - R11
+     - 4 x 16,000 + 6,000 = 70,000 cells against 78,000 placed, and a rule comparing a synthesis
+       count with a placed target could pick five lanes that the floorplan cannot hold. An area of
+       0.12 um² a cell ignores the scan flops.
+     - medium
+     - 64,000 + 6,000 + 8,000 for tree, hold buffers and repair gives 78,000 placed at four
+       lanes. LANES is chosen by the placed count after hold repair, a tie going to 4. Cell area
+       about 11,000 um², core about 259 x 173 um.
+     - First synthesis count and area in the runs record, then placed cells and cell area after
+       hold repair.
+     - planned
+   * - S1
+     - The sink stalls while users of one item run. Up to five tiles are in flight in the lanes
+       when the result queue fills, and the lanes cannot hold a finished word because they run in
+       lockstep, so results are lost or overwritten.
+     - high
+     - A tile starts only when 64 minus the words reserved by started tiles and not yet read out is
+       at least its number of active lanes. Words are reserved at tile start and released when read
+       out of the macro.
+     - +test=stalls, long sink stalls with users of N = 1 and C from 1 to 2 x LANES, every result
+       checked. Assertion that the queue never overflows.
+     - planned
+   * - S2
+     - A core reset forces every clock gate open, including those of the model register sets,
+       while their load path carries unknown data. ready stays set through the core reset, so the
+       next user computes with a corrupted set.
+     - high
+     - The model register sets have no reset, their gates are not forced open, and their load
+       enable is low in every reset. A load cut short by a reset runs again in full before ready
+       is set.
+     - +test=core_reset, users of both models after a mid-traffic core reset without a reload,
+       checked against the model.
+     - planned
+   * - S3
+     - A user with an empty segment (S = 3, st1 = st2 = 10) followed by another user. A lane that
+       counts segment ends applies scale[1] to segment 2, and a segment number held centrally
+       already belongs to the next user when the scaler of the last item reads it.
+     - medium
+     - The scheduler computes k(i) by the segment rule, and each item carries it to the scaler.
+     - +test=extremes and +test=review with empty, equal, decreasing and beyond-length starts
+       across tile and user boundaries, and +test=vectors on the generated cases.
+     - planned
+
+No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
+the broadcast and accumulator paths.

@@ -1,0 +1,636 @@
+..
+   ============================================================================
+   interface.rst
+   Ports, registers and request outcomes of tau
+   ============================================================================
+
+=====================================
+tau interface
+=====================================
+
+.. sectnum::
+
+Overview
+========
+
+``tau`` takes a descriptor and two AXI4-Stream inputs of history items and candidates from the
+gather engine on its west edge, and returns one result beat per candidate on an AXI4-Stream output
+on its east edge. A register port on its own clock loads the model weights and reports status.
+Every stream port is on ``clk`` and the register port on ``clk_csr``, which is asynchronous to
+``clk``. The function and the arithmetic are given in the tau target attention unit
+specification, section Function.
+
+Every input is registered at the pin (with at most an enable select in front of the register), and
+every output comes straight from a flop. No path runs combinationally from an input to an output.
+
+Ports
+=====
+
+The ports are listed below. The order of the pins along each edge is given in the specification,
+section Pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 8 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     - south
+     - 
+     - Core clock, 680 ps
+   * - rst_n
+     - in
+     - 1
+     - south
+     - async
+     - Core reset, active low
+   * - clk_csr
+     - in
+     - 1
+     - south
+     - 
+     - Register port clock, 2.5 ns
+   * - rst_csr_n
+     - in
+     - 1
+     - south
+     - async
+     - Register port reset, active low
+   * - desc_valid
+     - in
+     - 1
+     - west
+     - clk
+     - Descriptor valid
+   * - desc_ready
+     - out
+     - 1
+     - west
+     - clk
+     - Descriptor ready
+   * - desc_data
+     - in
+     - 64
+     - west
+     - clk
+     - Descriptor (section Descriptor)
+   * - hist_tvalid
+     - in
+     - 1
+     - west
+     - clk
+     - History beat valid
+   * - hist_tready
+     - out
+     - 1
+     - west
+     - clk
+     - History beat ready
+   * - hist_tdata
+     - in
+     - 128
+     - west
+     - clk
+     - History item, element e (INT8) at [8e+7:8e]
+   * - hist_tlast
+     - in
+     - 1
+     - west
+     - clk
+     - Last item of a user
+   * - cand_tvalid
+     - in
+     - 1
+     - west
+     - clk
+     - Candidate beat valid
+   * - cand_tready
+     - out
+     - 1
+     - west
+     - clk
+     - Candidate beat ready
+   * - cand_tdata
+     - in
+     - 128
+     - west
+     - clk
+     - Candidate, element e (INT8) at [8e+7:8e]
+   * - cand_tlast
+     - in
+     - 1
+     - west
+     - clk
+     - Last candidate of a user
+   * - res_tvalid
+     - out
+     - 1
+     - east
+     - clk
+     - Result beat valid
+   * - res_tready
+     - in
+     - 1
+     - east
+     - clk
+     - Result beat ready
+   * - res_tdata
+     - out
+     - 256
+     - east
+     - clk
+     - Result, element e (INT16) at [16e+15:16e]
+   * - res_tlast
+     - out
+     - 1
+     - east
+     - clk
+     - Last result of a user
+   * - csr_req
+     - in
+     - 1
+     - south
+     - clk_csr
+     - Register request, level
+   * - csr_we
+     - in
+     - 1
+     - south
+     - clk_csr
+     - Write when high, read when low
+   * - csr_addr
+     - in
+     - 16
+     - south
+     - clk_csr
+     - Word address
+   * - csr_wdata
+     - in
+     - 32
+     - south
+     - clk_csr
+     - Write data
+   * - csr_ack
+     - out
+     - 1
+     - south
+     - clk_csr
+     - Register acknowledge, level
+   * - csr_rdata
+     - out
+     - 32
+     - south
+     - clk_csr
+     - Read data, valid while csr_ack is high
+   * - scan_en
+     - in
+     - 1
+     - north
+     - 
+     - Scan shift enable, test enable of every clock gate
+   * - scan_in
+     - in
+     - 16
+     - north
+     - 
+     - Scan chain inputs, chains 0 to 14 on clk, chain 15 on clk_csr
+   * - scan_out
+     - out
+     - 16
+     - north
+     - 
+     - Scan chain outputs, low until the chains are stitched
+
+In functional mode scan_en must be low. The port budgets are given in the specification, section
+Port budgets.
+
+Descriptor
+==========
+
+A descriptor describes one user. Lengths are stored minus one, so every descriptor is legal. The
+fields of desc_data are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Name
+     - Content
+   * - 9:0
+     - N - 1
+     - History length minus one (N = 1 to 1,024 items)
+   * - 17:10
+     - C - 1
+     - Candidate count minus one (C = 1 to 256)
+   * - 19:18
+     - S - 1
+     - Segment count minus one (S = 1 to 4)
+   * - 29:20
+     - st1
+     - First item of segment 1, used when S >= 2
+   * - 39:30
+     - st2
+     - First item of segment 2, used when S >= 3
+   * - 49:40
+     - st3
+     - First item of segment 3, used when S = 4
+   * - 50
+     - model
+     - Model of the user (0 or 1)
+   * - 63:51
+     - 
+     - Reserved, ignored
+
+A start may take any value, including one at or beyond N, equal to another start or below an
+earlier one. The segment of each item follows the segment rule of the specification, section
+Segment rule.
+
+A descriptor is accepted whenever desc_ready is high, whatever the ready bit of its model says. The
+block may hold desc_ready low for any number of cycles.
+
+Streams
+=======
+
+History and candidates
+----------------------
+
+After a descriptor is accepted, the history stream carries exactly N beats for that user (item i
+is beat i) and the candidate stream exactly C beats (candidate c is beat c). Users follow one
+another in descriptor order on both streams. The two streams are independent, and the block may
+hold either ready low for any number of cycles. A beat is accepted only for a user whose descriptor
+has been accepted, so the readies stay low while no accepted user has beats outstanding.
+
+tlast should be high on beat N - 1 of each user on the history stream and on beat C - 1 on the
+candidate stream. The block checks each accepted beat against its own count:
+
+* A beat with tlast high that is not the last of its user sets the stream's sticky error bit.
+* The last beat of a user with tlast low sets the stream's sticky error bit.
+* The beat counts alone decide where a user ends, so a wrong tlast changes no item, candidate or
+  result.
+
+The history stream reports to STATUS bit 0 (hist_tlast_error) and the candidate stream to bit 1
+(cand_tlast_error).
+
+Results
+-------
+
+The result stream carries one 256-bit beat per candidate, in candidate order, with users in
+descriptor order. res_tlast is high on the last candidate of each user and low on every other beat.
+The sink may hold res_tready low for any number of cycles. Results are never dropped while the core
+is out of reset. When the result queue lacks room the unit stops starting tiles, and the input
+streams are then held back once their buffers are full.
+
+Register port
+=============
+
+Handshake
+---------
+
+The register port is a level handshake on clk_csr:
+
+#. The requester raises csr_req with csr_we, csr_addr and csr_wdata stable.
+#. It holds them until csr_ack is high.
+#. It then drops csr_req, and the block drops csr_ack.
+#. The next request may start once csr_ack is low.
+
+csr_rdata is valid while csr_ack is high. It returns the register's value for a read and 0 for a
+write. The port serves one request at a time.
+
+While neither reset is asserted, csr_ack rises within 12 clk_csr cycles of the first clk_csr edge
+that samples csr_req high, for every register and every request, and falls within 8 clk_csr cycles
+of the first edge that samples csr_req low. No access waits on the computation, the streams or the
+result sink. A request waits while the core is in reset (section Resets).
+
+Register map
+------------
+
+Addresses are word addresses. The registers are listed below. Addresses outside the map read 0, and
+writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000 to 0x01FF
+     - WEIGHT
+     - R/W
+     - Staging register slices and weight commits
+   * - 0x0200
+     - MODEL_CTRL
+     - R/W
+     - Ready bit of each model
+   * - 0x0201
+     - ID
+     - R
+     - Number of lanes
+   * - 0x0202
+     - STATUS
+     - R
+     - Sticky errors and busy bits
+   * - 0x0203
+     - ERROR_CLEAR
+     - W
+     - Clears sticky errors
+
+A write to a read-only register is ignored, and ERROR_CLEAR reads 0.
+
+WEIGHT
+------
+
+The WEIGHT address is divided into the fields listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Address bits
+     - Name
+     - Content
+   * - 8
+     - model
+     - Model of the commit
+   * - 7:3
+     - word
+     - Word of the model (0 to 31), weight memory address 32 * model + word
+   * - 2:0
+     - slice
+     - Slice k, bits [32k+31:32k] of the 256-bit staging register
+
+A write puts csr_wdata into slice k of the staging register. A write to slice 7 also commits the
+whole staging register, with its new slice 7, to weight memory word {model, word}. A read returns
+staging slice k and never reads the weight memory. The weight memory layout of a model is given in
+the specification, section Weight memory.
+
+MODEL_CTRL
+----------
+
+The fields of MODEL_CTRL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Name
+     - Content
+   * - 0
+     - ready[0]
+     - Model 0 may start users
+   * - 1
+     - ready[1]
+     - Model 1 may start users
+   * - 31:2
+     - 
+     - Read 0, ignored on write
+
+Each bit of a write acts on its own model:
+
+* 0 clears ready[m].
+* 1 while ready[m] = 0 and busy[m] = 0 loads model m's register set from its words 16 and 17, then
+  sets ready[m]. The acknowledge follows the load.
+* 1 while ready[m] = 0 and busy[m] = 1 is dropped (ready[m] stays 0) and sets commit_error.
+* 1 while ready[m] = 1 has no effect.
+
+When one write loads both models, model 0 is loaded first, and the acknowledge follows both loads.
+
+ID
+--
+
+ID returns ``LANES`` in bits [7:0], and 0 in bits [31:8].
+
+STATUS
+------
+
+The fields of STATUS are listed below. The error bits are sticky, and the busy bits follow the
+core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Name
+     - Content
+   * - 0
+     - hist_tlast_error
+     - A history beat had tlast where the count disagreed
+   * - 1
+     - cand_tlast_error
+     - A candidate beat had tlast where the count disagreed
+   * - 2
+     - commit_error
+     - A commit or a ready set was dropped
+   * - 7:3
+     - 
+     - Read 0
+   * - 8
+     - busy[0]
+     - A user of model 0 has started and its last result word is not yet in the result queue
+   * - 9
+     - busy[1]
+     - Same for model 1
+   * - 31:10
+     - 
+     - Read 0
+
+A user starts when the scheduler issues its first item, which it does only while its model's ready
+bit is 1. A user that is accepted but not started does not make its model busy.
+
+ERROR_CLEAR
+-----------
+
+A write with bit k high (k = 0 to 2) clears sticky bit k of STATUS. Bits that are low, and bits
+31:3, have no effect.
+
+Model load
+==========
+
+Each user computes entirely with one version of its model. Software loads model m as follows:
+
+#. Write MODEL_CTRL with bit m low (and the other bit at its current value).
+#. Read STATUS until busy[m] is 0.
+#. Write the 32 words of model m, eight slices each, slice 7 last.
+#. Write MODEL_CTRL with bit m high, which loads the register set and sets ready[m].
+
+A commit (a write to slice 7) to model m while ready[m] = 1 or busy[m] = 1 is dropped and sets
+commit_error. Users of model m that are accepted meanwhile wait and start once ready[m] is set, with
+the new model. Only words 0 to 17 are used, so words 18 to 31 may be skipped.
+
+After a csr reset the weight memory still holds both models. Writing 1 to MODEL_CTRL reloads the
+register sets from it and publishes the models again without rewriting the words.
+
+Resets
+======
+
+Behaviour
+---------
+
+Each reset acts on its own domain, as given in the specification, section Resets. While its domain
+is in reset a port accepts nothing. During a core reset desc_ready, hist_tready, cand_tready and
+res_tvalid are low, and during a csr reset csr_ack is low. rst_n must stay low for at least one
+clk period, and rst_csr_n for at least one clk_csr period, so that every synchronizer samples it.
+
+A core reset drops every user in flight, with its accepted descriptors, beats, lane state and
+queued results, and clears the busy bits. It keeps the weight memory, the model register sets, the
+ready bits, the staging register and the sticky errors. After the core reset the first history and
+candidate beats accepted belong to the first descriptor accepted after it, so the sources must
+restart their users with the core.
+
+A csr reset clears the ready bits, the sticky errors and the staging register, drops the open
+register request, and leaves the core running.
+
+Latencies
+---------
+
+The latencies are counted in rising edges of the clock named. Edge 1 is the first edge at which the
+synchronizer's first flop captures the new level of the reset pin, which is the first or the second
+edge after the pin changes. An entry value is the edge after which the signal holds its reset value.
+An exit value is the first edge after which the signal may leave its reset value. The values are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 12 13 13
+
+   * - Reset
+     - Signal or action
+     - Clock
+     - Entry
+     - Exit
+   * - rst_n
+     - Early reset
+     - clk
+     - 2
+     - 2
+   * - rst_n
+     - Logic reset
+     - clk
+     - 3
+     - 3
+   * - rst_n
+     - Reset of the ready and valid flops (early or logic)
+     - clk
+     - 2
+     - 3
+   * - rst_n
+     - desc_ready, hist_tready, cand_tready, res_tvalid low
+     - clk
+     - 3
+     - 4
+   * - rst_n
+     - Core registers take their reset value
+     - clk
+     - 4
+     - 4
+   * - rst_n
+     - Last transfer before, first transfer after, on any core port
+     - clk
+     - 3
+     - 5
+   * - rst_csr_n
+     - Reset of the csr_ack flop (early or logic)
+     - clk_csr
+     - 2
+     - 3
+   * - rst_csr_n
+     - csr_ack low
+     - clk_csr
+     - 3
+     - 4
+   * - rst_csr_n
+     - Register-side bridge registers take their reset value
+     - clk_csr
+     - 4
+     - 4
+   * - rst_csr_n
+     - Core-side bridge and register block take their reset value
+     - clk
+     - 4
+     - 4
+
+The logic reset, asserted after entry edge 3, takes effect at edge 4, and the logic runs normally
+from exit edge 4. The port flops are reset by the early reset or the logic reset, so they enter
+reset one edge before the logic and leave it at the same edge. A transfer at entry edge 3
+completes normally, because the logic behind the port is still out of reset at that edge.
+
+Requests and resources that meet
+================================
+
+The outcome of every case in which requests can meet on one address or resource is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Weight commit and layer 1 reads
+     - The layer 1 reads use the weight memory every second cycle and have priority. A commit or a
+       model load uses the next free cycle, at most one cycle later. A commit is accepted only when
+       its model is neither ready nor busy, so no item in flight reads the model being written.
+   * - Staging register shared by both models
+     - One staging register serves every model and word. A write of slice 0 to 6 changes only that
+       slice, whatever its model and word bits. The model and word of the slice 7 write choose the
+       committed word. The staging register keeps its value after a commit.
+   * - Commit to a ready or busy model
+     - The commit is dropped, commit_error is set, slice 7 of the staging register is still
+       written, and the write is acknowledged as usual.
+   * - Setting ready while busy
+     - Dropped. ready[m] stays 0, commit_error is set, and the other bit of the same write acts as
+       written.
+   * - Clearing ready as a user of that model starts
+     - The user starts. busy[m] reads 1 in every STATUS read after the clearing write is
+       acknowledged, until that user's last result word is in the result queue.
+   * - Status read and error clear
+     - Both are register requests, and the port serves one at a time, so each sees the effect of
+       the one before it and the order is the requester's.
+   * - Status read and an error event
+     - A read returns the register as it stood before the core cycle in which the read is
+       executed. An event in that cycle shows in the next read.
+   * - Error event and its clear in one cycle
+     - The bit stays set.
+   * - Descriptor for a model that is not ready
+     - Accepted, and its beats are loaded as buffers allow. The user does not start and does not
+       make its model busy until ready is set, and every later user waits behind it.
+   * - tlast early or late on history or candidates
+     - The stream's own error bit is set at the offending beat. Counting goes on, and every item,
+       candidate and result is as if tlast had been correct.
+   * - Core reset during a register access
+     - The request waits until the core reset ends and then runs once. A request that the core
+       side was executing when the reset came runs again from its start, which gives the same
+       result because the staging register and the register block keep their values. csr_ack
+       rises after it.
+   * - Csr reset during a register access
+     - The request is dropped and is never acknowledged. It has taken effect only if the core side
+       executed it before the reset reached the core side. A dropped commit leaves the weight word
+       either entirely old or entirely new. A csr_req still high after the reset is a new request,
+       served once the synchronized acknowledge reads low.
+   * - Register access in the first cycle after a reset
+     - Served once and normally, after either reset.
+   * - Csr reset with users in flight
+     - Users in flight finish with their register sets and their results leave normally. The busy
+       bits go on counting. Users not yet started wait until ready is set again. Errors after the
+       reset set the cleared bits again.
+   * - Core reset with the result sink stalled
+     - res_tvalid is low from entry edge 3, stays low through the reset and in the first cycle
+       after it, and rises again only for a result of a user accepted after the reset. The queued
+       results are dropped.
+   * - Both resets together
+     - Each domain resets as above. Register requests wait until the core reset ends.
+   * - Result queue write and read
+     - Writes have priority. The output stage reads in free cycles.
+   * - Buffer load and compute reads
+     - A user is loaded only into a free buffer, and a buffer is free only after the scheduler's
+       last read of it, so the two never meet on one buffer.

@@ -1,0 +1,864 @@
+..
+   ============================================================================
+   spec.rst
+   Specification of the tau attention unit
+   ============================================================================
+
+=====================================
+tau target attention unit
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+``tau`` is the target attention unit of an ads-ranking inference accelerator. For each user it
+scores every history item against each candidate with a small MLP, pools the history by those
+scores per time segment, scales each segment and returns one vector of 16 INT16 values per
+candidate. It is one flat hard macro in ASAP7. The core clock ``clk`` runs at 680 ps at the slow
+corner (SS, 0.63 V, 100 C) and the register port clock ``clk_csr`` at 2.5 ns, asynchronous to the
+core.
+
+The parameter ``LANES`` sets the number of candidate lanes. It is 4 as planned, and may be set from
+2 to 5 after the first synthesis to the value whose placed cell count after hold repair comes
+nearest to 78,000, with a tie going to 4. Every lane, macro and interface is built at full size
+from the first synthesis.
+
+The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Value
+   * - Core clock, ``clk``
+     - 680 ps (1.47 GHz) at SS
+   * - Register clock, ``clk_csr``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+   * - Candidate lanes
+     - ``LANES`` = 4 (2 to 5 accepted)
+   * - Sustained rate
+     - one pair every 32/``LANES`` cycles, within 5%
+   * - History length, candidates, segments
+     - 1 to 1,024 items, 1 to 256 candidates, 1 to 4 segments
+   * - Macros
+     - ten fakeram_256x128, two fakeram7_64x256
+   * - Placed cells (estimate)
+     - 78,000 at ``LANES`` = 4
+   * - Core (estimate)
+     - 259 x 173 um
+
+The ports, the descriptor, the register map and the outcome of colliding requests are given in the
+interface document (tau interface). This document gives the function, the schedule, the
+memories and the physical plan.
+
+Function
+========
+
+Data formats
+------------
+
+Items and candidates are vectors of 16 INT8 elements, element e at bits [8e+7:8e] of a 128-bit
+beat. Weights and segment scales are INT8, biases INT32. A result is 16 INT16 values, element e at
+bits [16e+15:16e] of a 256-bit beat. Every value is two's complement.
+
+Requantization
+--------------
+
+Every requantization is requant(x, s, W), an arithmetic right shift of the signed value x by the
+programmed amount s, rounded half to even and saturated to W bits:
+
+* For s = 0 the value is x itself.
+* For s > 0, with q = floor(x / 2^s), r = x - q * 2^s and h = 2^(s-1), the value is q + 1 when
+  r > h, or when r = h and q is odd, and q otherwise.
+* The value is then limited to the range -2^(W-1) to 2^(W-1) - 1.
+
+The rule holds for every s in the field's range, also for s at or beyond the width of x. When x
+fits in w bits and s >= w, the result is 0, because the magnitude of x is at most 2^(s-1) and the
+single tie at x = -2^(s-1) rounds to the even value 0.
+
+The requantizations of the design are listed below with the exact width of their input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Name
+     - Input
+     - Input bits
+     - Shift field
+     - Result
+   * - difference d
+     - c - v
+     - 9
+     - shift_diff, 0 to 15
+     - INT8
+   * - product p
+     - c * v, -16,256 to 16,384
+     - 16
+     - shift_prod, 0 to 15
+     - INT8
+   * - hidden h
+     - max(s1, 0), after the INT32 wrap
+     - 32
+     - shift_hidden, 0 to 31
+     - INT8 (0 to 127)
+   * - attention a
+     - s2, after the INT32 wrap
+     - 32
+     - shift_attn, 0 to 31
+     - INT16
+   * - output
+     - total, -2^39 to 2^39 - 2^24
+     - 48 (40 used)
+     - shift_out, 0 to 63
+     - INT16
+
+One pair
+--------
+
+A pair is one candidate c and one history item v. With the parameters of the user's model, the
+attention weight a of the pair is computed as follows:
+
+#. d[e] = requant(c[e] - v[e], shift_diff, 8) and p[e] = requant(c[e] * v[e], shift_prod, 8), for
+   e = 0 to 15.
+#. The 64 operands are x[0..15] = c, x[16..31] = v, x[32..47] = d and x[48..63] = p.
+#. s1[j] = b1[j] + sum over i of W1[j][i] * x[i], for j = 0 to 7, taken modulo 2^32 as an INT32.
+#. h[j] = requant(max(s1[j], 0), shift_hidden, 8). The ReLU acts on the wrapped INT32 value.
+#. s2 = b2 + sum over j of W2[j] * h[j], modulo 2^32.
+#. a = requant(s2, shift_attn, 16). Layer 2 has no ReLU, so a may be negative.
+
+The 64 products of a layer 1 sum lie between -64 * 16,256 and 64 * 16,384 = 2^20, so their sum is
+exact in 22 bits and only the bias can take s1 past the INT32 range. The same holds for layer 2,
+whose eight products sum to between -130,048 and 129,032. The wrap is part of the function, and
+the design must not saturate there.
+
+Pooling and segment scaling
+---------------------------
+
+For each candidate, the items of a segment are pooled by their attention weights, and each
+segment is then scaled by its own INT8 weight:
+
+* acc[e] = acc[e] + a * v[e] for every item of the segment, exact in 40 bits.
+* At the segment's last item, total[e] = total[e] + scale[k] * acc[e], exact in 48 bits, where k
+  is the segment number of that item. acc[e] starts again from 0 at the next item.
+* At the user's last item, which always ends a segment, out[e] = requant(total[e], shift_out, 16),
+  and total[e] starts again from 0 for the next tile.
+
+A product a * v[e] lies between 32,767 * (-128) = -4,194,176 and (-32,768) * (-128) = 2^22. A
+segment has at most 1,024 items, so the magnitude of acc is at most 2^32, which needs 34 bits. The
+upper bound is reached exactly when every item is -128 and every weight is -32,768. The segments of
+one user partition its items, so the magnitudes of acc over its segments also sum to at most 2^32,
+and with a scale of magnitude at most 128, total lies between -2^39 and 128 * 4,194,176 * 1,024 =
+2^39 - 2^24. That fits 40 bits, and the 48-bit total keeps eight bits of margin. Neither sum can
+overflow, so neither has a saturation.
+
+Segment rule
+------------
+
+With S segments (1 to 4) and the first items st1, st2 and st3 of segments 1, 2 and 3, item i
+belongs to segment
+
+   k(i) = [S >= 2 and st1 <= i] + [S >= 3 and st2 <= i] + [S >= 4 and st3 <= i]
+
+where [ ] is 1 when true. Item i ends a segment when i = N - 1 or k(i + 1) differs from k(i). The
+segment number counts the used starts at or below the item, so k never decreases with i, and the
+scale of segment k multiplies the items that carry k. The special cases follow from the rule:
+
+* A segment without items adds nothing to total. Its scale is never used.
+* Equal starts leave the segments between them empty. With S = 3 and st1 = st2 = 10, items 0 to
+  9 are segment 0 and items from 10 are segment 2.
+* Decreasing starts are counted, not ordered. With S = 3, st1 = 5 and st2 = 2, items 0 and 1 are
+  segment 0, items 2 to 4 segment 1 and items from 5 segment 2.
+* A start of 0 empties segment 0, and a start at or beyond N leaves its segment and every later
+  one empty.
+* Starts beyond S - 1 are ignored, whatever their value.
+
+Results
+-------
+
+A user returns one result per candidate, in candidate order, with res_tlast on its last
+candidate. Results of different users leave in descriptor order. Each result uses only the
+parameters of the model named in the user's descriptor. The result does not depend on ``LANES``.
+
+Operation
+=========
+
+Users, tiles and frames
+-----------------------
+
+Work runs in frames of 32 core cycles, counted by a free-running frame cycle (0 to 31). At frame
+cycle 0 a new item token is presented to all lanes, and every lane pairs its own candidate with
+that item, so the lanes run in lockstep and share the item and the weights. A tile is one group of
+``LANES`` candidates (lane l holds candidate tile * ``LANES`` + l). A tile runs one frame per
+history item, and a user runs ceil(C / ``LANES``) tiles, one after another. In a partial tile the
+unused lanes write no result, and their time counts as busy. A frame without an item is a bubble
+(item valid low).
+
+The next tile, and the next user's first tile, follow in the next frame when the user's buffers
+are loaded, its model is ready and the result queue has room (section Result queue). Users start
+strictly in descriptor order, so a user that waits blocks the users behind it.
+
+Control carried by each item
+----------------------------
+
+An item stays in a lane for four frames, so the next tile and the next user start while the last
+items of the previous one are still in flight. Each item therefore carries its own control through
+the stages, and no stage reads the state of the current tile or user. The control is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - valid
+     - The frame holds an item, not a bubble
+   * - lane mask
+     - One bit per lane, set for the lanes that hold a candidate in the item's tile
+   * - model
+     - Model of the item's user, which selects the register set and the layer 1 words
+   * - segment number
+     - k(i) by the segment rule, computed once by the scheduler
+   * - segment end
+     - The item is the last of its segment
+   * - tile end
+     - The item is the user's last (i = N - 1), so the lane writes a result
+   * - last candidate
+     - Set in the lane that holds the user's last candidate, which becomes res_tlast
+
+The scaler selects scale[k] by the segment number that the item carries. A lane must not derive
+the number by counting segment ends, because an empty segment would then shift every later scale
+by one, and a number held centrally would already belong to the next user when the scaler reads
+it. Each stage group is clock gated by its own staged valid bit and lane mask, and a user ends at
+its last result write.
+
+Lane resources
+--------------
+
+Each lane holds the arithmetic resources listed below. The elementwise products and the pooling
+products are needed once a frame, so four multipliers of each kind serve the 16 elements over four
+cycles. Layer 2 and the segment scaling each use one multiplier serially.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 20 36
+
+   * - Resource
+     - Count
+     - Size
+     - Step
+   * - Subtract and requantize
+     - 4
+     - 9-bit difference
+     - Differences, four elements a cycle
+   * - Elementwise multiplier
+     - 4
+     - 8 x 8 bits
+     - Products, four elements a cycle
+   * - Layer 1 multiplier
+     - 16
+     - 8 x 8 bits
+     - One chunk of 16 operands a cycle
+   * - Layer 1 accumulator
+     - 1
+     - 32 bits
+     - Neuron j over four chunks
+   * - Layer 2 multiplier
+     - 1
+     - 8 x 8 bits
+     - Eight products, serial
+   * - Pooling multiplier
+     - 4
+     - 16 x 8 bits
+     - Four elements a cycle
+   * - Pooling accumulator
+     - 16
+     - 40 bits
+     - acc[e]
+   * - Scale multiplier
+     - 1
+     - 8 x 40 bits
+     - 16 products, serial
+   * - Segment total
+     - 16
+     - 48 bits
+     - total[e]
+   * - Result register
+     - 1
+     - 256 bits
+     - Finished result word
+
+The multiplier trees are split so that the partial products, the carry-save reduction and the
+carry-propagate addition each end at a register.
+
+Four-frame lane pipeline
+------------------------
+
+An item whose token is presented at the start of frame f passes through the lane as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Frame
+     - Step
+     - Resources
+   * - f
+     - Operands: d and p of the 16 elements, x assembled
+     - Subtract units and elementwise multipliers, four cycles and their pipeline
+   * - f + 1
+     - Layer 1: chunk t at frame cycle t, neuron j at cycles 4j to 4j + 3, bias, ReLU and requant
+       to h[j]
+     - Layer 1 multipliers, every cycle, and chunk t of the weight memory at cycle t
+   * - f + 1, f + 2
+     - Layer 2: W2[j] * h[j] as each h[j] is ready, bias and requant to a
+     - Layer 2 multiplier
+   * - f + 2
+     - Pooling: acc[e] = acc[e] + a * v[e], or a * v[e] after a segment end
+     - Pooling multipliers and accumulators
+   * - f + 3
+     - At a segment end, total[e] = total[e] + scale[k] * acc[e], serial over e. At the tile end,
+       out[e] = requant(total[e], shift_out, 16)
+     - Scale multiplier, totals, output requant
+   * - by the end of f + 4
+     - Result word valid, held until the result writer takes it
+     - Result register
+
+The frame of a step is nominal. A step's pipeline may run into the next frame, and the lane may
+move work within these frames, as long as the rules below hold.
+
+* Every resource serves one item a frame.
+* Layer 1 multiplies chunk t at frame cycle t of frame f + 1.
+* The scaler starts the cycle after the segment's last pooling add and reads each acc[e] before
+  that accumulator's next add, which comes a full frame later.
+* total[e] of a finished tile is captured for its result before the next tile's first segment end
+  adds to it. A segment of one item can end one frame after the tile end.
+* The result is valid no later than the end of frame f + 4. The result writer takes the words of
+  all lanes within 8 cycles of result valid, in lane order.
+
+Each lane keeps its own copy of the item for as long as its stages need it: in the operand stage,
+in the layer 1 operands, and in the pooling stage one frame later. These copies are the retiming
+resources of the lockstep schedule, as described in the lecture notes on retiming resources
+(slides 4 to 7). The candidate is held for the whole tile.
+
+Result queue
+------------
+
+The result queue is a 64-word macro. Lane words are written in lane order, and res_tlast is kept
+in a 64-entry flag array beside the macro. Writes take priority over reads, and reads in free
+cycles feed the output register stage.
+
+A tile starts only when the queue can take every word of it and of the tiles already in flight:
+64 minus the words reserved by started tiles and not yet read out of the macro must be at least
+the tile's number of active lanes. A tile reserves its words when it starts and each word is
+released when it is read out of the macro. Without the reservation, a stalled sink and tiles of
+one item each would bring up to five tiles of results to a full queue, and the lanes cannot stall
+because they run in lockstep. The scheduler issues bubbles while the queue lacks room.
+
+Throughput
+----------
+
+Each lane completes one pair every 32 cycles, so the unit sustains one pair every 32/``LANES``
+cycles. It must reach that within 5% on the workload of users with 8 to 64 candidates and
+histories of 50 to 500 items, partial tiles included.
+
+The testbench's workload run prints ``FIGURE throughput_pct N``, where N is 100 times the ideal
+cycles over the measured cycles. The ideal cycles are the sum over users of
+ceil(C / ``LANES``) * N * 32. The measured cycles run from the first descriptor accepted to the
+last result beat accepted, with the sources always valid and the result sink always ready. The
+idle lanes of a partial tile count as busy in both. The limit is 95. The first user's load and the
+pipeline fill at the end are the only planned losses, because every later user is loaded into the
+free buffer while the current one computes.
+
+Memories
+========
+
+Macros
+------
+
+All twelve macros are ASAP7 fakeram views behind the wrapper modules ``tau_sram_256x128`` and
+``tau_sram_64x256``, each with its macro instance ``u_macro``. The macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 38
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Role
+   * - u_hist_mem[0..7]
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - History, two buffers of four macros (1,024 items each)
+   * - u_cand_mem[0..1]
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Candidates, one macro per buffer (256 candidates)
+   * - u_weight_mem
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Two models of 32 words each
+   * - u_result_mem
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Result queue, 64 words
+
+Each macro is single-port and returns read data one cycle after the edge that sampled the address
+with the enable high and the write low. The macros have no write mask. A macro is idled by its chip
+enable, never by a gated clock. The fakeram views OR new data into old on a write, and
+fakeram7_64x256 ships no behavioural model, so the project keeps its own models of both macros
+with plain write behaviour.
+
+History and candidate buffers
+-----------------------------
+
+History and candidates work as ping-pong pairs. Item i of buffer b lies in macro 4b + i[9:8] at
+address i[7:0], and candidate c of buffer b in u_cand_mem[b] at address c. The next user's history
+and candidates are written into the free buffer while the current user is read from the other, so
+every history is read from its macro once a frame and every candidate once a tile. A buffer is free
+again after the scheduler's last read of it. A user starts only when both of its buffers are fully
+loaded.
+
+Weight memory
+-------------
+
+Model m occupies words 32m to 32m + 31 of the weight memory. Layer 1 is stored in chunks of 16
+weights in the order of the layer 1 cycles: chunk t (t = 0 to 31) holds W1[t/4][16(t mod 4) + k]
+for k = 0 to 15, weight k at bits [8k+7:8k] of the chunk. The words of one model are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Word
+     - Bits
+     - Content
+   * - 0 to 15
+     - [127:0], [255:128]
+     - Chunk 2w and chunk 2w + 1 of layer 1
+   * - 16
+     - [32j+31:32j]
+     - b1[j], j = 0 to 7
+   * - 17
+     - [8j+7:8j]
+     - W2[j], j = 0 to 7
+   * - 17
+     - [95:64]
+     - b2
+   * - 17
+     - [96+8k+7:96+8k]
+     - scale[k], k = 0 to 3
+   * - 17
+     - [131:128]
+     - shift_diff
+   * - 17
+     - [139:136]
+     - shift_prod
+   * - 17
+     - [148:144]
+     - shift_hidden
+   * - 17
+     - [156:152]
+     - shift_attn
+   * - 17
+     - [165:160]
+     - shift_out
+   * - 18 to 31
+     - all
+     - Unused
+
+Every bit of word 17 outside these fields is reserved and ignored, as are words 18 to 31. The
+compute reads one word every second cycle, 16 layer 1 words a frame for the model of the item in
+layer 1. The register port's commits and model loads use the macro in the other cycles, and in
+every cycle of a frame whose layer 1 stage holds a bubble.
+
+Model register sets
+-------------------
+
+Each model has its own register set for b1, W2, b2, the scales and the shifts, loaded from its
+words 16 and 17 when the model is published by setting its ready bit. Every stage selects the set,
+and the layer 1 read address, by the model that its item carries. A set is loaded only while no
+user of its model is in flight (the load protocol is in the tau interface, section Model load), so
+it is static while any item of its model is in flight.
+
+The sets have no reset and keep their contents through both resets. Their clock gate is not
+forced open in reset, and their load enable is low in every reset. A core reset leaves ready set,
+so the first user after it computes with the set loaded before it. A set that was clocked or
+loaded during the reset would hold whatever the load path carried, while ready still claimed the
+model. A load that a reset cuts short leaves ready low, and the load runs again in full before
+ready is set.
+
+Timing
+======
+
+Clocks and modes
+----------------
+
+The clocks are listed below with their modes. The two clocks are asynchronous in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - func
+     - shift
+     - Uncertainty
+   * - clk
+     - 680 ps
+     - 10 ns
+     - 20 ps setup, 8 ps hold
+   * - clk_csr
+     - 2.5 ns
+     - 10 ns
+     - 20 ps setup, 8 ps hold
+
+Setup is met at SS. Hold is met at SS and at the fast corner (FF).
+
+Stage budget
+------------
+
+Every stage is budgeted for RVT scan flops at SS, so that the Vt recovery can keep RVT flops on
+every stage. The derivation is listed below. The 5% data derate applies to clock-to-output and
+logic, and about 15 ps comes from the 5% clock derate, late on launch and early on capture, over
+the clock path below the last shared buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 680
+   * - Setup uncertainty
+     - -20
+   * - Clock derate on the unshared clock path
+     - -15
+   * - Setup of the capturing SDFH flop (RVT, SS)
+     - -36
+   * - Left for clock-to-output and logic, derated: 609 / 1.05
+     - 580
+   * - Clock-to-output of the launching SDFH flop (RVT, SS)
+     - -97
+   * - Logic
+     - 483
+
+A stage therefore holds about 480 ps of logic, which is about 16 gate levels of RVT cells at SS
+(about 30 ps a level with average load and wire).
+
+Port budgets
+------------
+
+Every input is registered at the edge, and every output comes straight from a flop placed at its
+pin, so each side of a port path is budgeted on its own, as the retiming lesson's section
+"Budget both boundaries before choosing the move" advises. The budgets are listed below. They
+apply in func and count from the mean clock arrival at the registers. A ready that flows against
+its stream has the budget of the stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - hist_*, cand_*
+     - 270 ps
+     - 270 ps
+     - clk
+   * - desc_*
+     - 300 ps
+     - 300 ps
+     - clk
+   * - res_*
+     - 340 ps
+     - 340 ps
+     - clk
+   * - csr_*
+     - 1.0 ns
+     - 1.0 ns
+     - clk_csr
+
+No path runs combinationally from an input port to an output port.
+
+Single-cycle paths
+------------------
+
+Two paths are single-cycle by design and are not pipelined away.
+
+The history broadcast runs from the bank mux register at the centre to the item register of every
+lane, 128 bits to ``LANES`` lanes, in one registered hop. It is timed as an ordinary single-cycle
+path. A multicycle exception would need a proof, and an extra register rank would add 128 flops per
+lane group that serve no function. The bank mux register stands at the centre, so the farthest lane
+lies about 130 um away, and the path has the whole stage budget for that wire.
+
+Each pooling accumulator adds a * v[e], or loads it after a segment end, in one cycle. The
+accumulator is a loop, and a register added inside a loop changes the cycle count of the sum. The
+product comes from a register, so the loop holds only a 40-bit adder and the restart select,
+about 10 gate levels.
+
+The Vt recovery swaps a cell only where every path through it keeps positive setup slack at SS, and
+the two path groups are reported by name before and after the recovery.
+
+SRAM-bounded paths
+------------------
+
+The macros' timing comes from their abstract fakeram views, which have one typical corner only.
+They are derated by 10% both ways, so the read data leaves a macro about 240 ps after its clock
+(218 ps in the view) and a path from a macro output has about 350 ps of logic. The read mux and the
+register behind it sit in the macro's pin channel. Every figure of an SRAM-bounded path is an
+estimate for that reason.
+
+Floorplan
+=========
+
+Die size
+--------
+
+The die is a rectangle 1.5 wide to 1 high at 63% utilization of the first placement, fixed at RTL
+freeze. The derivation is listed below. The cell area is the plan's estimate of 78,000 placed
+cells, a fifth of them SDFH flops at 0.36 um² and the rest about 0.087 um² on average. The area of
+the first synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells (estimate)
+     - 11,000 um²
+   * - Ten fakeram_256x128 at 1,404.5 um²
+     - 14,044.8 um²
+   * - Two fakeram7_64x256 at 1,556.1 um²
+     - 3,112.2 um²
+   * - Total
+     - 28,157 um²
+   * - Core at 63% utilization
+     - 44,694 um²
+   * - Width, sqrt(1.5 x 44,694)
+     - 258.9 um
+   * - Height, width / 1.5
+     - 172.6 um
+
+Data enters on the west, is stored along the north, is computed in the middle and leaves on the
+east.
+
+Regions
+-------
+
+The north row holds ten macros in five facing pairs from the west core edge: C0 C1, H0 H1, H2 H3,
+H4 H5 and H6 H7. In each pair the west macro is placed MY and the east one R0, so their pins face a
+channel of at least 14 um, which is wide enough for tap cells, the local read muxes and the hold
+buffers of the macro inputs (about 50 ps each at every corner). The row is 10 x 16.72 + 5 x 14 =
+237.2 um long and 84 um high, leaving 21.7 um free at its east end and 88.6 um of core below it.
+Macros are never rotated. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - North row
+     - C0 C1, H0 H1, H2 H3, H4 H5, H6 H7, facing pairs with tapped channels
+   * - West strip, below the row
+     - Stream and descriptor input registers, buffer write pipelines, west pins
+   * - Centre, below the row
+     - Bank mux and history broadcast register, weight broadcast register
+   * - South centre
+     - Weight macro (R0), register port logic, synchronizers
+   * - Band west and east of the centre
+     - Lanes 0 and 1 on the west, lanes 2 and 3 on the east (lane 4 east of them at LANES = 5)
+   * - East side, below the row
+     - Result queue macro in MY, pins facing east across at least 14 um
+   * - East strip
+     - Output register stage, east pins
+
+The macros block M1 to M4 only, so nets leave the channels on M5 to M7 over the macros.
+
+Pins
+----
+
+Pins are placed by edge as listed below. West and east pins use the horizontal layers M4 and M6,
+north and south pins the vertical layers M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Span
+   * - West
+     - From the north: cand_tvalid, cand_tready, cand_tlast, cand_tdata[0] to [127], then
+       hist_tvalid, hist_tready, hist_tlast, hist_tdata[0] to [127], then desc_valid, desc_ready,
+       desc_data[0] to [63]
+     - 328
+     - Below the north row
+   * - East
+     - From the north: res_tvalid, res_tready, res_tlast, res_tdata[0] to [255]
+     - 259
+     - Beside the output strip, below the row
+   * - South
+     - From the west: csr_req, csr_we, csr_addr[0] to [15], csr_wdata[0] to [31], csr_ack,
+       csr_rdata[0] to [31], rst_csr_n, clk_csr, clk, rst_n, with clk at the centre
+     - 87
+     - Centre
+   * - North
+     - From the west: scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - 33
+     - East of the macro row
+
+The west order is the gather engine's pin order, which the engine follows on its side.
+
+Clocking
+========
+
+The clk tree is built from a root at the die centre, fed from the clk pin at the south centre. The
+macro clock pins are balanced on the register tree, not on a tree of their own. The clock targets
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Value
+   * - clk insertion delay, pin to every flop and macro, SS
+     - 300 to 380 ps
+   * - clk skew, SS
+     - at most 60 ps
+   * - Port-path registers, from the mean clk arrival, SS and FF
+     - within 25 ps
+   * - clk_csr skew
+     - at most 60 ps, insertion reported
+   * - Clock-pin slew at typical
+     - at most 60 ps
+
+The insertion window lets the top balance the block against the gather engine and the MLP
+tower. The port-path registers (the west and east strips, the descriptor and result registers and
+their readies) are balanced with the lanes as one group. The 25 ps bound lies inside sign-off's
+bound of 5% of the period (34 ps), so the port budgets, which count from the mean arrival, hold at
+every register. The clk_csr tree serves the register port logic at the south centre and is built
+from its pin.
+
+Resets
+======
+
+Each reset is synchronized to its own clock by a two-flop synchronizer and then acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer gives an
+early reset after two flops and the logic reset one flop later. The ready, valid and acknowledge
+flops of the ports are reset by either of them, so they enter reset one cycle ahead of the logic
+behind them and leave it no earlier. No handshake completes on an edge where the logic behind it is
+in reset. Every clock gate of a group with a reset is forced open while its domain is in reset, so
+the reset reaches registers whose enable is low. The entry and exit latencies are given in the tau
+interface, section Resets.
+
+The reset domains are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Domain
+     - Reset
+     - Contents
+   * - Core
+     - rst_n into clk
+     - Streams, buffers' loaded state, descriptor queue, scheduler, lanes, result queue and
+       output stage, busy counts
+   * - Register bridge
+     - rst_csr_n into clk_csr and into clk
+     - Both halves of the bridge (request and acknowledge synchronizers, captured address and
+       data, read data), staging register, ready bits, sticky errors
+   * - No reset
+     - none
+     - Memory contents, model register sets
+
+A core reset alone drops every user in flight, with its queued descriptors, loaded buffers, lane
+state and queued results. It keeps the memory contents, the model register sets, the ready bits,
+the staging register and the sticky errors. A register request that reaches the core side during a
+core reset waits and runs once after it.
+
+A csr reset alone drops the open register request and clears the staging register, the ready bits
+and the sticky errors. The core keeps running, and users in flight finish with their register
+sets. Users that have not started wait until software sets their model's ready bit again, which
+reloads the set from the weight memory.
+
+Scan and clock gating
+=====================
+
+Scan is full. Flops are swapped for SDFH scan flops after the floorplan and stitched by location
+after the first global placement into 16 chains. Chains 0 to 14 hold the clk flops and chain 15
+the clk_csr flops, so no chain mixes clocks. No chain ends on the first stage of a synchronizer,
+because that flop would then drive a scan output port in functional mode. At the planned size
+chains 0 to 14 hold about 1,040 flops each, and shift runs at 100 MHz. The scan ports stand in the
+RTL with scan_out tied low until stitching.
+
+Clock gates are ICG cells behind the wrapper ``tau_clock_gate``, with their test enable on scan_en.
+They gate every register group that has an enable, each lane, each lane stage group and the
+buffers and queues. The gate of a group with a reset is forced open by its domain's logic reset.
+The model register sets have no reset, so their gate is never forced open.
+
+Power grid and IR drop
+======================
+
+The block grid runs from the M1 and M2 rails to M7, with vertical straps on M5 and M7 and
+horizontal straps on M6. The macros bring their supplies on M4, which the M5 straps over them
+connect. The chip grid's M8 and M9 straps are drawn over the block, and the supply pins of VDD and
+VSS are on M9. Signals use M1 to M7.
+
+The static drop is analysed at the typical corner with the power of the workload run on the final
+netlist, plus 4 mW for each 256x128 macro and 3 mW for each 64x256, every macro counted active
+(46 mW in all). Each supply net is fed at its M9 pins only, and the current of every cell and
+macro flows down through the block grid to the rails. The drop must stay within 2% of the supply
+on each rail (14 mV at 0.7 V). The limit is the block's share of the chip's budget, because the
+drop of the chip grid above the M9 pins adds to it. The macro figures rest on the abstract macro
+views, so the drop is an estimate.
+
+Vt plan and leakage
+===================
+
+At sign-off at most 25% of the cells are SLVT and at least 35% are RVT. Timing is closed first with
+any Vt. A recovery stage on the routed database then swaps cells towards RVT by slack, without
+reopening any path and leaving the broadcast and the accumulators with positive slack. Leakage is
+reported at TT, 0.7 V and 25 C from the same routed database before and after the recovery.
+
+Reference model and test cases
+==============================
+
+``model/tau_model.py`` is the bit-exact reference model. It gives requant, one pair, the results
+of one user from its items, candidates, descriptor and model parameters, and the packing of the
+weight memory image and of the result words. ``python3 model/tau_model.py --self-test`` checks it
+against hand-worked values.
+
+``tests/gen_cases.py`` writes the expected-result cases of ``tests/cases`` from the model. Each
+file begins with one comment line and then holds one 256-bit word per line as 64 hex digits,
+readable by $readmemh, in the order listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Words
+     - Content
+   * - 0 to 63
+     - Weight memory image, model 0 at words 0 to 31 and model 1 at 32 to 63
+   * - 64
+     - Number of users U in bits [31:0]
+   * - Per user
+     - Descriptor in bits [63:0], then N items in bits [127:0], then C candidates in bits [127:0],
+       then the C expected result words
+
+The cases are basic (two users, both models, three segments with an empty one, a partial tile at
+four lanes), extremes (saturation at every requantization, maximum shifts, one-item segments, the
+40-bit and 48-bit bounds, histories of 1 and 1,024 items, starts beyond the length, reserved bits
+set) and models (alternating models with different shifts and scales).
