@@ -1,0 +1,66 @@
+# ============================================================================
+# tools.mk
+# Tool settings and synthesis and layout rules
+# ============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_EXE           ?= $(shell command -v gatesyn)
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+SYNTH_THREADS       ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR         ?= $(PROJECT_ROOT)/build/flow/synth
+SYNTHESIS_NETLIST ?= $(SYNTH_DIR)/tau.v
+SYNTH_SDC         ?= $(PROJECT_ROOT)/constraints/func.sdc
+RTL_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+# The package goes first, since every module imports it.
+SYNTH_SOURCES = $(filter %/tau_pkg.sv,$(RTL_FILES)) $(filter-out %/tau_pkg.sv,$(RTL_FILES))
+
+# Rules only where this file is not read by the flow's own make
+ifndef TOOLS_SETTINGS_ONLY
+
+FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
+FLOW_WORK   ?= $(PROJECT_ROOT)/build/flow
+FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+               SYNTHESIS_NETLIST=$(SYNTHESIS_NETLIST) WORK_HOME=$(FLOW_WORK)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tau/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tau/base
+
+$(SYNTHESIS_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(SYNTH_DIR) && $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run_record.json \
+	    $(PROJECT_ROOT)/tools/synth.tcl $@ $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_SOURCES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth floorplan place place-report place-image
+synth: $(SYNTHESIS_NETLIST)
+
+# Each stage writes its database, so a later stage can be rerun alone with
+# the flow's own do-STAGE targets.
+floorplan: $(SYNTHESIS_NETLIST)
+	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+
+place: floorplan
+	$(FLOW_MAKE) do-place
+
+# Timing at both corners, worst slack by register group and a trial global
+# route of the placed design
+place-report:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+
+place-image:
+	PLACED_DEF=$(FLOW_RESULTS)/3_place.def PLACED_IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(PROJECT_ROOT)/flow/scripts/placed_image.tcl
+
+endif
