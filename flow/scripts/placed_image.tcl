@@ -1,0 +1,22 @@
+# ============================================================================
+# placed_image.tcl
+# Picture of the placed design from its DEF
+# ============================================================================
+
+# Environment: PLACED_DEF, PLACED_IMAGE
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(PLACED_DEF)
+
+# The display controls need a window, so the supply wires are taken out of
+# this session's copy instead, to leave cells, macros and pins in view.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+}
+save_image -resolution 0.15 $::env(PLACED_IMAGE)
