@@ -378,8 +378,17 @@ dict for {port chain_count} $chain_plan {
   set done 0
   set index 1
   foreach unit $ordered {
+    # A synchronizer pair goes to the piece whose end it overshoots least
+    set size [llength [lindex $unit 2]]
+    set boundary [expr {round(double($total) * $index / $chain_count)}]
+    if { $piece != {} && $index < $chain_count && $done + $size > $boundary
+         && $done + $size - $boundary > $boundary - $done } {
+      lappend chains [list $port $piece]
+      set piece {}
+      incr index
+    }
     set piece [concat $piece [lindex $unit 2]]
-    incr done [llength [lindex $unit 2]]
+    incr done $size
     if { $done >= round(double($total) * $index / $chain_count) } {
       lappend chains [list $port $piece]
       set piece {}

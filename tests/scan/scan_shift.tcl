@@ -10,9 +10,12 @@
 
 set options [dict create \
   -netlist "" -chains "" -work build/scan/shift -models "" -top tau \
-  -cells "" -cut 0 -swap 0 -threads 4]
+  -liberty "" -cut 0 -swap 0 -threads 4 -simulator verilator]
+if { [info exists ::env(SCAN_SIMULATOR)] && $::env(SCAN_SIMULATOR) != "" } {
+  dict set options -simulator $::env(SCAN_SIMULATOR)
+}
 set usage "usage: scan_shift.tcl -netlist FILE -chains FILE \[-work DIR\] \[-models FILES\]\
-  \[-cells DIR\] \[-cut | -swap\] \[-threads N\]"
+  \[-liberty DIR\] \[-cut | -swap\] \[-threads N\] \[-simulator COMMAND\]"
 for { set i 0 } { $i < [llength $argv] } { incr i } {
   set key [lindex $argv $i]
   if { $key in {-cut -swap} } {
@@ -32,13 +35,13 @@ foreach key {-netlist -chains} {
     exit 2
   }
 }
-set cell_dir [dict get $options -cells]
+set cell_dir [dict get $options -liberty]
 if { $cell_dir == "" } {
   if { ![info exists ::env(FLOW_HOME)] } {
-    puts stderr "scan_shift: set FLOW_HOME or give -cells"
+    puts stderr "scan_shift: set FLOW_HOME or give -liberty"
     exit 2
   }
-  set cell_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
+  set cell_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 }
 set work [file normalize [dict get $options -work]]
 file mkdir $work
@@ -80,43 +83,57 @@ proc verilog_name { name } {
   return "\\[string map {\\ {}} $name] "
 }
 
-# The kit models only RVT. LVT and SLVT cells share its functions, so the
-# modules are copied under their names and the primitives kept once.
-# Register outputs get 100 ps of delay, because with zero delays a flop
-# behind more clock buffers would take its neighbour's new value.
-proc write_cell_models { cell_dir path } {
-  set primitives [dict create]
-  set modules {}
-  foreach file [lsort [glob -directory $cell_dir asap7sc7p5t_*_RVT_*.v]] {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set chunk ""
-    foreach line [split $text "\n"] {
-      if { [regexp {^(primitive|module)\s+(\w+)} $line -> kind name] } {
-        set chunk ""
+# Cell models come from the kit's Liberty functions, whose registers are
+# nonblocking, so a flop behind more clock buffers never takes its
+# neighbour's new value. Liberty leaves the clock gates (a state table) and
+# the physical cells without a function, so those are written here.
+proc write_cell_models { lib_dir path } {
+  set libraries {}
+  set gates {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set found [glob -nocomplain -directory $lib_dir asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+      if { [llength $found] != 1 } {
+        error "no single Liberty file for $group $vt in $lib_dir"
       }
-      append chunk $line "\n"
-      if { [regexp {^endprimitive} $line] } {
-        dict set primitives $name $chunk
-      } elseif { [regexp {^endmodule} $line] } {
-        if { [regexp {^(DFF|SDF|DHL|DLL)} $name] } {
-          set chunk [regsub -all -line {^(\s*buf) (\(QN?,)} $chunk {\1 #0.1 \2}]
-        }
-        lappend modules $chunk
-      }
+      lappend libraries [lindex $found 0]
     }
   }
+  set script [open $path.ys w]
+  foreach library $libraries {
+    puts $script "read_liberty -ignore_miss_func $library"
+  }
+  puts $script "write_verilog -noattr $path.liberty.v"
+  close $script
+  exec yosys -q -s $path.ys >& $path.log
+
+  set stream [open $path.liberty.v]
+  set text [read $stream]
+  close $stream
   set stream [open $path w]
   puts $stream "`timescale 1ns/10ps"
-  dict for {name chunk} $primitives {
-    puts $stream $chunk
+  puts $stream $text
+  foreach library $libraries {
+    if { [string match *_SEQ_* $library] } {
+      set source [open $library]
+      foreach name [regexp -all -inline {cell\s*\(\s*ICG\w+} [read $source]] {
+        lappend gates [lindex [split $name "("] 1]
+      }
+      close $source
+    }
+  }
+  foreach gate $gates {
+    set gate [string trim $gate]
+    puts $stream "module $gate (GCLK, ENA, SE, CLK);"
+    puts $stream "  output GCLK;"
+    puts $stream "  input ENA, SE, CLK;"
+    puts $stream "  reg enable_latch;"
+    puts $stream "  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;"
+    puts $stream "  assign GCLK = CLK & enable_latch;"
+    puts $stream "endmodule"
   }
   foreach vt {R L SL} {
-    foreach chunk $modules {
-      puts $stream [regsub {(module\s+\w+_ASAP7_75t_)R\M} $chunk "\\1$vt"]
-    }
-    foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    foreach cell {TAPCELL TAPCELL_WITH_FILLER FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
       puts $stream "module ${cell}_ASAP7_75t_$vt;\nendmodule"
     }
   }
@@ -148,20 +165,27 @@ proc write_headers { chains work } {
   close $stream
 }
 
-# Compiles and runs the testbench; returns {status log}
-proc simulate { work netlist models threads } {
+# Compiles and runs the testbench; returns {status log}. The simulator is a
+# command that takes +incdir+, --top and the sources, or verilator, which
+# builds a binary first.
+proc simulate { simulator work netlist models threads } {
   set tb_dir [file dirname [file normalize [info script]]]
-  set build $work/obj
-  file delete -force $build
-  set command [list verilator --binary --timing -j $threads --top-module scan_shift_tb \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-SPECIFYIGN \
-    --x-assign unique --x-initial unique -CFLAGS -O1 --Mdir $build +incdir+$work \
-    $tb_dir/scan_shift_tb.sv $work/cells.v $netlist {*}$models]
-  if { [catch { exec {*}$command >& $work/compile.log } message] } {
-    return [list compile "[exec tail -n 20 $work/compile.log]"]
+  set sources [list $tb_dir/scan_shift_tb.sv $work/cells.v $netlist {*}$models]
+  if { $simulator == "verilator" } {
+    set build $work/obj
+    file delete -force $build
+    set command [list verilator --binary --timing -j $threads --top-module scan_shift_tb \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+      --x-assign unique --x-initial unique -CFLAGS -O1 --Mdir $build +incdir+$work {*}$sources]
+    if { [catch { exec {*}$command >& $work/compile.log } message] } {
+      return [list compile "[exec tail -n 20 $work/compile.log]"]
+    }
+    set command [list $build/Vscan_shift_tb +verilator+rand+reset+2]
+  } else {
+    set command [concat $simulator [list +incdir+$work --top scan_shift_tb {*}$sources]]
   }
   set status pass
-  if { [catch { exec $build/Vscan_shift_tb +verilator+rand+reset+2 >& $work/sim.log } message] } {
+  if { [catch { exec {*}$command >& $work/sim.log } message] } {
     set status fail
   }
   set stream [open $work/sim.log]
@@ -169,6 +193,9 @@ proc simulate { work netlist models threads } {
   close $stream
   if { $status == "pass" && ![string match "*SCAN SHIFT PASS*" $log] } {
     set status fail
+  }
+  if { $status == "fail" && ![string match "*SCAN SHIFT FAIL*" $log] } {
+    set status compile
   }
   return [list $status $log]
 }
@@ -201,7 +228,9 @@ if { [llength $chains] == 0 } {
 set netlist [file normalize [dict get $options -netlist]]
 set models [lmap file [dict get $options -models] { file normalize $file }]
 set started [clock seconds]
-write_cell_models $cell_dir $work/cells.v
+if { ![file exists $work/cells.v] } {
+  write_cell_models $cell_dir $work/cells.v
+}
 
 # ----------------------------------------------------------------------------
 # Negative runs
@@ -250,11 +279,11 @@ if { [dict get $options -cut] } {
 # ----------------------------------------------------------------------------
 
 write_headers $chains $work
-lassign [simulate $work $netlist $models [dict get $options -threads]] status log
+lassign [simulate [dict get $options -simulator] $work $netlist $models [dict get $options -threads]] status log
 puts [annotate $log $chains]
 set seconds [expr {[clock seconds] - $started}]
 if { $status == "compile" } {
-  puts "scan_shift: FAIL, the testbench did not compile ($work/compile.log)"
+  puts "scan_shift: FAIL, the testbench did not build or run to its end (logs in $work)"
   exit 1
 }
 if { $status != $expect } {

@@ -73,7 +73,10 @@ module scan_shift_tb;
       scan_in[k] = pattern[k][0];
     end
 
-    // After `edges` rising edges, bit edges - LENGTH has reached scan_out
+    // After `edges` rising edges, bit edges - LENGTH has reached scan_out,
+    // and flop i holds bit edges - 1 - i, inverted i + 1 times. The flops
+    // are compared over the last 16 edges, so that a swap of two flops
+    // can't hide behind equal bits.
     for (int edges = 1; edges <= CYCLES; edges++) begin
       @(negedge shift_clk);
       for (int k = 0; k < CHAINS; k++) begin
@@ -85,20 +88,18 @@ module scan_shift_tb;
             output_errors[k]++;
           end
         end
+        if (edges > CYCLES - 16) begin
+          for (int i = 0; i < LENGTH[k]; i++) begin
+            if (chain_state[k][i] !== (pattern[k][edges - 1 - i] ^ 1'(i + 1))) begin
+              if (flop_errors[k] < 4)
+                $display("chain %0d: flop %0d holds %b after %0d edges, expected %b", k, i,
+                         chain_state[k][i], edges, pattern[k][edges - 1 - i] ^ 1'(i + 1));
+              flop_errors[k]++;
+            end
+          end
+        end
         if (edges < CYCLES)
           scan_in[k] = pattern[k][edges];
-      end
-    end
-
-    // Flop i of a chain holds the bit shifted in i edges earlier, inverted i + 1 times
-    for (int k = 0; k < CHAINS; k++) begin
-      for (int i = 0; i < LENGTH[k]; i++) begin
-        if (chain_state[k][i] !== (pattern[k][CYCLES - 1 - i] ^ 1'(i + 1))) begin
-          if (flop_errors[k] < 4)
-            $display("chain %0d: flop %0d holds %b, expected %b", k, i, chain_state[k][i],
-                     pattern[k][CYCLES - 1 - i] ^ 1'(i + 1));
-          flop_errors[k]++;
-        end
       end
     end
 
