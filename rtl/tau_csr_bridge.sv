@@ -234,20 +234,19 @@ module tau_csr_bridge (
   assign request_valid = pending_q & ~rst_core & ~rst_bridge;
 
   // Read data, held while the acknowledge is high
+  // It has no reset: a csr reset reaches this side up to two clk_csr cycles
+  // before the csr side, which may still take an acknowledge that is already
+  // on its way, and must then take the data of that request.
   tau_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (request_valid & request_done),
-    .force_open  (rst_bridge),
+    .force_open  (1'b0),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (rst_bridge) begin
-      rdata_q <= '0;
-    end else begin
-      rdata_q <= request_rdata;
-    end
+    rdata_q <= request_rdata;
   end
 
 endmodule
