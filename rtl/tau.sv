@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tau #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -183,12 +183,10 @@ module tau #(
 
   assign desc_out_pop = desc_out_valid & queue_ready;
 
-  logic                      hist_write_valid;
-  logic                      hist_write_buffer;
-  logic [HIST_ADDR_BITS-1:0] hist_write_index;
+  logic [7:0]                hist_write_enable;
+  logic [7:0]                hist_write_index;
   logic [ITEM_BITS-1:0]      hist_write_data;
-  logic                      cand_write_valid;
-  logic                      cand_write_buffer;
+  logic [1:0]                cand_write_enable;
   logic [CAND_ADDR_BITS-1:0] cand_write_index;
   logic [ITEM_BITS-1:0]      cand_write_data;
   logic [1:0]                buffer_loaded;
@@ -213,12 +211,10 @@ module tau #(
     .cand_data            (cand_out_data[127:0]),
     .cand_last            (cand_out_data[128]),
     .cand_pop             (cand_out_pop),
-    .hist_write_valid     (hist_write_valid),
-    .hist_write_buffer    (hist_write_buffer),
+    .hist_write_enable    (hist_write_enable),
     .hist_write_index     (hist_write_index),
     .hist_write_data      (hist_write_data),
-    .cand_write_valid     (cand_write_valid),
-    .cand_write_buffer    (cand_write_buffer),
+    .cand_write_enable    (cand_write_enable),
     .cand_write_index     (cand_write_index),
     .cand_write_data      (cand_write_data),
     .buffer_loaded        (buffer_loaded),
@@ -246,11 +242,11 @@ module tau #(
   logic             token_tile_end;
   logic [LANES-1:0] token_result_last;
   logic             hist_read_valid;
-  logic             hist_read_buffer;
-  logic [9:0]       hist_read_index;
+  logic [7:0]       hist_read_enable;
+  logic [7:0]       hist_read_index;
   logic             item_load;
   logic             cand_read_valid;
-  logic             cand_read_buffer;
+  logic [1:0]       cand_read_enable;
   logic [7:0]       cand_read_index;
   logic [LANES-1:0] cand_load;
 
@@ -277,11 +273,11 @@ module tau #(
     .token_tile_end       (token_tile_end),
     .token_result_last    (token_result_last),
     .hist_read_valid      (hist_read_valid),
-    .hist_read_buffer     (hist_read_buffer),
+    .hist_read_enable     (hist_read_enable),
     .hist_read_index      (hist_read_index),
     .item_load            (item_load),
     .cand_read_valid      (cand_read_valid),
-    .cand_read_buffer     (cand_read_buffer),
+    .cand_read_enable     (cand_read_enable),
     .cand_read_index      (cand_read_index),
     .cand_load            (cand_load)
   );
@@ -302,12 +298,11 @@ module tau #(
   tau_hist_buffer u_hist_buffer (
     .clk            (clk),
     .scan_en        (scan_en),
-    .write_valid    (hist_write_valid),
-    .write_buffer   (hist_write_buffer),
+    .write_enable   (hist_write_enable),
     .write_index    (hist_write_index),
     .write_data     (hist_write_data),
     .read_valid     (hist_read_valid),
-    .read_buffer    (hist_read_buffer),
+    .read_enable    (hist_read_enable),
     .read_index     (hist_read_index),
     .item_load      (item_load),
     .mem_enable     (hist_mem_enable),
@@ -351,12 +346,11 @@ module tau #(
   ) u_cand_buffer (
     .clk            (clk),
     .scan_en        (scan_en),
-    .write_valid    (cand_write_valid),
-    .write_buffer   (cand_write_buffer),
+    .write_enable   (cand_write_enable),
     .write_index    (cand_write_index),
     .write_data     (cand_write_data),
     .read_valid     (cand_read_valid),
-    .read_buffer    (cand_read_buffer),
+    .read_enable    (cand_read_enable),
     .read_index     (cand_read_index),
     .lane_load      (cand_load),
     .mem_enable     (cand_mem_enable),

@@ -9,15 +9,14 @@ module tau_cand_buffer #(
   input  logic         clk,
   input  logic         scan_en,
 
-  // Loader writes
-  input  logic         write_valid,
-  input  logic         write_buffer,
+  // Loader writes, one-hot by buffer
+  input  logic [1:0]   write_enable,
   input  logic [7:0]   write_index,
   input  logic [127:0] write_data,
 
-  // Scheduler reads, one candidate a cycle at a tile start
+  // Scheduler reads, one candidate a cycle at a tile start, one-hot by buffer
   input  logic         read_valid,
-  input  logic         read_buffer,
+  input  logic [1:0]   read_enable,
   input  logic [7:0]   read_index,
   input  logic [LANES-1:0] lane_load,
 
@@ -31,22 +30,49 @@ module tau_cand_buffer #(
   output logic [127:0] cand_data [LANES]
 );
 
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS     = 128 / GROUP_BITS;
+
   // ==========================================================================
   // Macro commands
   // ==========================================================================
 
   for (genvar b = 0; b < 2; b++) begin : g_port
-    logic write_hit;
-    logic read_hit;
-
-    assign write_hit      = write_valid & (write_buffer == b[0]);
-    assign read_hit       = read_valid & (read_buffer == b[0]);
-    assign mem_enable[b]  = write_hit | read_hit;
-    assign mem_write[b]   = write_hit;
-    assign mem_address[b] = write_hit ? write_index : read_index;
+    assign mem_enable[b]  = write_enable[b] | read_enable[b];
+    assign mem_write[b]   = write_enable[b];
+    assign mem_address[b] = write_enable[b] ? write_index : read_index;
   end
 
   assign mem_write_data = write_data;
+
+  // ==========================================================================
+  // Buffer select copies and mux
+  // ==========================================================================
+
+  // The one-hot select is captured at each read edge, one copy for each group of 16 bits.
+  logic         select_clk;
+  logic [1:0]   select_q [GROUPS];
+  logic [127:0] read_word;
+
+  tau_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      select_q[g] <= read_enable;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_mux
+    assign read_word[g*GROUP_BITS +: GROUP_BITS] =
+      (mem_read_data[0][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{select_q[g][0]}}) |
+      (mem_read_data[1][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{select_q[g][1]}});
+  end
 
   // ==========================================================================
   // Lane candidate registers
@@ -65,7 +91,7 @@ module tau_cand_buffer #(
     );
 
     always_ff @(posedge lane_clk) begin
-      data_q <= mem_read_data[read_buffer];
+      data_q <= read_word;
     end
 
     assign cand_data[l] = data_q;

@@ -45,23 +45,24 @@ module tau_lane (
   logic [2:0] weight2_next;
   logic [1:0] column_next;
 
-  logic [3:0] phase_late;
+  logic [3:0] phase_operand;
+  logic [3:0] phase_chunk;
   logic [3:0] phase_pool;
-  logic       load_cv;
+  logic       load_candidate;
+  logic       load_value;
   logic [3:0] load_difference;
   logic [3:0] load_product;
   logic [2:0] bias_neuron;
   logic       neuron_first;
   logic [2:0] weight2_neuron;
   logic       layer2_first;
-  logic       load_layer2_sum;
   logic       load_attention;
   logic       load_pool_value;
   logic       pool_multiply_slot;
-  logic       pool_add_slot;
+  logic       pool_restart_slot;
   logic [3:0] read_column;
-  logic       scale_multiply_slot;
-  logic       scale_add_slot;
+  logic       scale_read_slot;
+  logic       scale_restart_slot;
   logic       result_shift_slot;
   logic       result_done_slot;
   logic       frame_start;
@@ -70,41 +71,44 @@ module tau_lane (
   logic       load_sum_stage;
   logic       load_accumulate_stage;
   logic       load_layer2_stage;
+  logic       load_attention_stage;
   logic       load_scale_stage;
 
   assign next_cycle   = rst ? 5'd0 : frame_cycle + 5'd1;
   assign neuron_next  = 3'((next_cycle - 5'd2) >> 2);
-  assign weight2_next = 3'((next_cycle - 5'd8) >> 2);
-  assign column_next  = 2'((next_cycle - 5'd13) >> 2);
+  assign weight2_next = 3'((next_cycle - 5'd9) >> 2);
+  assign column_next  = 2'((next_cycle - 5'd17) >> 2);
 
   always_ff @(posedge clk) begin
-    phase_late            <= 4'b0001 << (next_cycle[1:0] + 2'd3);
-    phase_pool            <= 4'b0001 << (next_cycle[1:0] + 2'd1);
-    load_cv               <= next_cycle == 5'd0;
+    phase_operand         <= 4'b0001 << (next_cycle[1:0] + 2'd1);
+    phase_chunk           <= 4'b0001 << next_cycle[1:0];
+    phase_pool            <= 4'b0001 << (next_cycle[1:0] + 2'd2);
+    load_candidate        <= next_cycle == 5'd31;
+    load_value            <= next_cycle == 5'd0;
     for (int k = 0; k < 4; k++) begin
-      load_difference[k] <= next_cycle == 5'(31 + k);
-      load_product[k]    <= next_cycle == 5'(k);
+      load_difference[k] <= next_cycle == 5'(30 + k);
+      load_product[k]    <= next_cycle == 5'(31 + k);
     end
     bias_neuron           <= neuron_next;
     neuron_first          <= next_cycle[1:0] == 2'd3;
     weight2_neuron        <= weight2_next;
-    layer2_first          <= next_cycle == 5'd8;
-    load_layer2_sum       <= next_cycle[1:0] == 2'd1;
-    load_attention        <= next_cycle == 5'd6;
+    layer2_first          <= next_cycle == 5'd11;
+    load_attention        <= next_cycle == 5'd10;
     load_pool_value       <= next_cycle == 5'd0;
-    pool_multiply_slot    <= next_cycle >= 5'd7 && next_cycle <= 5'd10;
-    pool_add_slot         <= next_cycle >= 5'd9 && next_cycle <= 5'd12;
+    pool_multiply_slot    <= next_cycle >= 5'd10 && next_cycle <= 5'd13;
+    pool_restart_slot     <= next_cycle >= 5'd12 && next_cycle <= 5'd15;
     read_column           <= 4'b0001 << column_next;
-    scale_multiply_slot   <= next_cycle >= 5'd13 && next_cycle <= 5'd28;
-    scale_add_slot        <= next_cycle >= 5'd14 && next_cycle <= 5'd29;
-    result_shift_slot     <= next_cycle >= 5'd15 && next_cycle <= 5'd30;
-    result_done_slot      <= next_cycle == 5'd30;
+    scale_read_slot       <= next_cycle >= 5'd17 || next_cycle == 5'd0;
+    scale_restart_slot    <= next_cycle >= 5'd19 || next_cycle <= 5'd2;
+    result_shift_slot     <= next_cycle >= 5'd22 || next_cycle <= 5'd5;
+    result_done_slot      <= next_cycle == 5'd5;
     frame_start           <= next_cycle == 5'd0;
     load_operand_stage    <= next_cycle == 5'd24;
     load_chunk_stage      <= next_cycle == 5'd31;
     load_sum_stage        <= next_cycle == 5'd1;
     load_accumulate_stage <= next_cycle == 5'd2;
     load_layer2_stage     <= next_cycle == 5'd6;
+    load_attention_stage  <= next_cycle == 5'd10;
     load_scale_stage      <= next_cycle == 5'd8;
   end
 
@@ -152,12 +156,12 @@ module tau_lane (
   // Each stage loads its item from the stage before while that one still
   // holds it, and gates its own registers with the item's live bit.
   logic       operand_tail_live, chunk_live, reduce_live, sum_live;
-  logic       accumulate_live, layer2_live, pool_live, scale_live;
+  logic       accumulate_live, layer2_live, attention_live, pool_live, scale_live;
   logic       operand_tail_model;
-  logic [5:0] chunk_info, reduce_info, sum_info, accumulate_info, layer2_info;
+  logic [5:0] chunk_info, reduce_info, sum_info, accumulate_info, layer2_info, attention_info;
   logic [6:0] pool_info, scale_info;
   logic       operand_clk, chunk_clk, reduce_clk, sum_clk;
-  logic       accumulate_clk, layer2_clk, pool_clk, scale_clk;
+  logic       accumulate_clk, layer2_clk, attention_clk, pool_clk, scale_clk;
   logic       pool_restart_next;
   logic       total_restart_next;
 
@@ -233,6 +237,18 @@ module tau_lane (
     .gated_clk (layer2_clk)
   );
 
+  tau_lane_stage #(.INFO_BITS(6)) u_stage_attention (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load      (load_attention_stage),
+    .live_in   (layer2_live),
+    .info_in   (layer2_info),
+    .live      (attention_live),
+    .info      (attention_info),
+    .gated_clk (attention_clk)
+  );
+
   // The operand stage still holds the captured item when the x word loads
   always_ff @(posedge clk) begin
     if (!rst && frame_start) begin
@@ -244,8 +260,8 @@ module tau_lane (
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_restart_next <= 1'b1;
-    end else if (load_chunk_stage && layer2_live) begin
-      pool_restart_next <= layer2_info[SEGMENT_END];
+    end else if (load_chunk_stage && attention_live) begin
+      pool_restart_next <= attention_info[SEGMENT_END];
     end
   end
 
@@ -254,8 +270,8 @@ module tau_lane (
     .rst       (rst),
     .scan_en   (scan_en),
     .load      (load_chunk_stage),
-    .live_in   (layer2_live),
-    .info_in   ({pool_restart_next, layer2_info}),
+    .live_in   (attention_live),
+    .info_in   ({pool_restart_next, attention_info}),
     .live      (pool_live),
     .info      (pool_info),
     .gated_clk (pool_clk)
@@ -291,6 +307,8 @@ module tau_lane (
   logic [15:0]        attention;
   logic [tau_pkg::ACC_BITS-1:0] accumulator;
   logic [7:0][31:0]   bias1;
+  logic [7:0]         weight2;
+  logic [31:0]        bias2;
   logic               scale_model;
   logic [1:0]         scale_segment;
   logic [3:0]         shift_difference;
@@ -308,12 +326,12 @@ module tau_lane (
     shift_product    <= operand_tail_model ? params1.shift_prod : params0.shift_prod;
   end
 
-  always_ff @(posedge accumulate_clk) begin
-    shift_hidden <= accumulate_info[MODEL] ? params1.shift_hidden : params0.shift_hidden;
+  always_ff @(posedge layer2_clk) begin
+    shift_hidden <= layer2_info[MODEL] ? params1.shift_hidden : params0.shift_hidden;
   end
 
-  always_ff @(posedge layer2_clk) begin
-    shift_attention <= layer2_info[MODEL] ? params1.shift_attn : params0.shift_attn;
+  always_ff @(posedge attention_clk) begin
+    shift_attention <= attention_info[MODEL] ? params1.shift_attn : params0.shift_attn;
   end
 
   assign scale_model   = scale_info[MODEL];
@@ -328,8 +346,9 @@ module tau_lane (
     .clk              (operand_clk),
     .item_candidate   (item_candidate),
     .item_value       (item_value),
-    .phase            (phase_late),
-    .load_cv          (load_cv),
+    .phase            (phase_operand),
+    .load_candidate   (load_candidate),
+    .load_value       (load_value),
     .load_difference  (load_difference),
     .load_product     (load_product),
     .shift_difference (shift_difference),
@@ -344,25 +363,28 @@ module tau_lane (
     .clk_reduce     (reduce_clk),
     .clk_sum        (sum_clk),
     .clk_accumulate (accumulate_clk),
+    .clk_neuron     (layer2_clk),
     .w1_chunk       (w1_chunk),
     .x              (x),
-    .group          (phase_late),
+    .group          (phase_chunk),
     .neuron         (bias_neuron),
     .bias1          (bias1),
     .first          (neuron_first),
     .neuron_sum     (neuron_sum)
   );
 
+  assign weight2 = layer2_info[MODEL] ? params1.weight2[weight2_neuron] : params0.weight2[weight2_neuron];
+  assign bias2   = layer2_info[MODEL] ? params1.bias2 : params0.bias2;
+
   tau_lane_layer2 u_layer2 (
     .clk             (layer2_clk),
+    .clk_attention   (attention_clk),
     .neuron_sum      (neuron_sum),
-    .weight2         (layer2_info[MODEL] ? params1.weight2 : params0.weight2),
-    .bias2           (layer2_info[MODEL] ? params1.bias2 : params0.bias2),
+    .weight2         (weight2),
+    .bias2           (bias2),
     .shift_hidden    (shift_hidden),
     .shift_attention (shift_attention),
-    .neuron          (weight2_neuron),
     .first           (layer2_first),
-    .load_sum        (load_layer2_sum),
     .load_attention  (load_attention),
     .attention       (attention)
   );
@@ -374,7 +396,7 @@ module tau_lane (
     .attention   (attention),
     .phase       (phase_pool),
     .multiply    (pool_multiply_slot),
-    .restart     (pool_add_slot & pool_info[6]),
+    .restart     (pool_restart_slot & pool_info[6]),
     .read_column (read_column),
     .accumulator (accumulator)
   );
@@ -384,8 +406,8 @@ module tau_lane (
     .clk          (scale_clk),
     .accumulator  (accumulator),
     .scale        (scale),
-    .multiply     (scale_multiply_slot & scale_info[SEGMENT_END]),
-    .restart      (scale_add_slot & scale_info[SEGMENT_END] & scale_info[6]),
+    .multiply     (scale_read_slot & scale_info[SEGMENT_END]),
+    .restart      (scale_restart_slot & scale_info[SEGMENT_END] & scale_info[6]),
     .shift_out    (shift_out),
     .shift_result (result_shift_slot & scale_info[TILE_END]),
     .result_data  (result_data)
@@ -427,11 +449,13 @@ module tau_lane (
   // No accumulator may be added to or restarted after its segment ended
   // until the scaler has read it.
   logic [15:0] unread;
+  logic        pool_add_slot;
   logic [1:0]  add_phase;
   logic [3:0]  read_element;
 
-  assign add_phase    = frame_cycle[1:0] - 2'd1;
-  assign read_element = frame_cycle[3:0] - 4'd13;
+  assign pool_add_slot = frame_cycle >= 5'd13 && frame_cycle <= 5'd16;
+  assign add_phase     = frame_cycle[1:0] - 2'd1;
+  assign read_element  = frame_cycle[3:0] - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,7 +469,7 @@ module tau_lane (
           end
         end
       end
-      if (scale_live && scale_info[SEGMENT_END] && scale_multiply_slot) begin
+      if (scale_live && scale_info[SEGMENT_END] && scale_read_slot) begin
         unread[read_element] <= 1'b0;
       end
     end

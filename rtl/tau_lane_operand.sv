@@ -12,7 +12,8 @@ module tau_lane_operand (
   input  logic [127:0]   item_candidate,
   input  logic [127:0]   item_value,
   input  logic [3:0]     phase,
-  input  logic           load_cv,
+  input  logic           load_candidate,
+  input  logic           load_value,
   input  logic [3:0]     load_difference,
   input  logic [3:0]     load_product,
   input  logic [3:0]     shift_difference,
@@ -27,8 +28,6 @@ module tau_lane_operand (
   logic [3:0][7:0]  operand_candidate;
   logic [3:0][7:0]  operand_value;
   logic [3:0][8:0]  difference;
-  logic [3:0][15:0] product_sum;
-  logic [3:0][15:0] product_carry;
   logic [3:0][15:0] product;
   logic [3:0][7:0]  difference_out;
   logic [3:0][7:0]  product_out;
@@ -70,6 +69,7 @@ module tau_lane_operand (
       .SHIFT_BITS (4),
       .OUT_BITS   (8)
     ) u_requant_difference (
+      .clk    (clk),
       .value  (difference[m]),
       .shift  (shift_difference),
       .result (difference_out[m])
@@ -91,18 +91,14 @@ module tau_lane_operand (
       .WIDTH    (16),
       .OUT_ROWS (2)
     ) u_csa (
+      .clk     (clk),
       .rows    ({PRODUCT_OFFSET, rows}),
       .reduced (reduced)
     );
 
-    always_ff @(posedge clk) begin
-      product_sum[m]   <= reduced[0];
-      product_carry[m] <= reduced[1];
-    end
-
     // Product: carry-propagate
     always_ff @(posedge clk) begin
-      product[m] <= product_sum[m] + product_carry[m];
+      product[m] <= reduced[0] + reduced[1];
     end
 
     tau_requant #(
@@ -110,6 +106,7 @@ module tau_lane_operand (
       .SHIFT_BITS (4),
       .OUT_BITS   (8)
     ) u_requant_product (
+      .clk    (clk),
       .value  (product[m]),
       .shift  (shift_product),
       .result (product_out[m])
@@ -119,9 +116,11 @@ module tau_lane_operand (
 
   // Layer 1 operands
   always_ff @(posedge clk) begin
-    if (load_cv) begin
+    if (load_candidate) begin
       x_candidate <= item_candidate;
-      x_value     <= item_value;
+    end
+    if (load_value) begin
+      x_value <= item_value;
     end
     for (int k = 0; k < 4; k++) begin
       if (load_difference[k]) begin

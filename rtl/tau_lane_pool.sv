@@ -25,9 +25,9 @@ module tau_lane_pool (
   localparam logic [23:0] PRODUCT_OFFSET = 24'((1 << 15) + (1 << 7) - (1 << 23));
 
   logic [127:0]          item_value;
+  logic [3:0][7:0]       select;
   logic [3:0][7:0]       operand;
-  logic [3:0][23:0]      product_sum;
-  logic [3:0][23:0]      product_carry;
+  logic [3:0]            restart_q;
   logic [3:0][23:0]      product;
   logic [3:0][3:0][ACC_BITS-1:0] column;
 
@@ -41,17 +41,23 @@ module tau_lane_pool (
   // Element select, zero outside the four product cycles
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      operand[m] = '0;
+      select[m] = '0;
       for (int k = 0; k < 4; k++) begin
-        operand[m] |= item_value[32*m+8*k +: 8] & {8{phase[k] & multiply}};
+        select[m] |= item_value[32*m+8*k +: 8] & {8{phase[k] & multiply}};
       end
     end
   end
 
+  // One restart flop per column keeps its fan-out to one adder
+  always_ff @(posedge clk) begin
+    operand   <= select;
+    restart_q <= {4{restart}};
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_unit
 
-    logic [7:0][23:0] rows;
-    logic [1:0][23:0] reduced;
+    logic [7:0][23:0]    rows;
+    logic [1:0][23:0]    reduced;
     logic [ACC_BITS-1:0] base;
 
     // Rows and carry-save
@@ -70,22 +76,18 @@ module tau_lane_pool (
       .WIDTH    (24),
       .OUT_ROWS (2)
     ) u_csa (
+      .clk     (clk),
       .rows    ({PRODUCT_OFFSET, rows}),
       .reduced (reduced)
     );
 
-    always_ff @(posedge clk) begin
-      product_sum[m]   <= reduced[0];
-      product_carry[m] <= reduced[1];
-    end
-
     // Carry-propagate
     always_ff @(posedge clk) begin
-      product[m] <= product_sum[m] + product_carry[m];
+      product[m] <= reduced[0] + reduced[1];
     end
 
     // Accumulate or restart in one cycle, then turn the column
-    assign base = restart ? '0 : column[m][0];
+    assign base = restart_q[m] ? '0 : column[m][0];
 
     always_ff @(posedge clk) begin
       column[m][0] <= column[m][1];

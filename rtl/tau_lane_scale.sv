@@ -24,24 +24,32 @@ module tau_lane_scale (
                                                     + (longint'(1) << 7)
                                                     - (longint'(1) << (ACC_BITS + 7)));
 
-  logic [7:0]        operand;
+  logic [ACC_BITS-1:0]         multiplicand;
+  logic [7:0]                  operand;
+  logic                        restart_q;
   logic [7:0][TOTAL_BITS-1:0]  rows;
   logic [1:0][TOTAL_BITS-1:0]  reduced;
-  logic [TOTAL_BITS-1:0]       product_sum;
-  logic [TOTAL_BITS-1:0]       product_carry;
+  logic [TOTAL_BITS-1:0]       product;
   logic [TOTAL_BITS-1:0]       base;
   logic [15:0][TOTAL_BITS-1:0] total;
-  logic [15:0]       out_next;
+  logic [15:0]                 out_next;
 
-  // Rows and carry-save, zero product outside the scaler cycles
-  assign operand = multiply ? scale : '0;
+  // Operands, zero product outside the scaler cycles
+  // The scale is gated and registered a cycle ahead because it fans out to
+  // every row of the multiplier.
+  always_ff @(posedge clk) begin
+    multiplicand <= accumulator;
+    operand      <= multiply ? scale : '0;
+    restart_q    <= restart;
+  end
 
+  // Rows and carry-save
   tau_lane_rows #(
     .A_BITS (ACC_BITS),
     .B_BITS (8),
     .WIDTH  (TOTAL_BITS)
   ) u_rows (
-    .multiplicand (accumulator),
+    .multiplicand (multiplicand),
     .multiplier   (operand),
     .rows         (rows)
   );
@@ -51,23 +59,24 @@ module tau_lane_scale (
     .WIDTH    (TOTAL_BITS),
     .OUT_ROWS (2)
   ) u_csa (
+    .clk     (clk),
     .rows    ({PRODUCT_OFFSET, rows}),
     .reduced (reduced)
   );
 
+  // Carry-propagate
   always_ff @(posedge clk) begin
-    product_sum   <= reduced[0];
-    product_carry <= reduced[1];
+    product <= reduced[0] + reduced[1];
   end
 
   // Add into the total ring, or restart it at the first segment of a tile
-  assign base = restart ? '0 : total[0];
+  assign base = restart_q ? '0 : total[0];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 15; q++) begin
       total[q] <= total[q+1];
     end
-    total[15] <= base + product_sum + product_carry;
+    total[15] <= base + product;
   end
 
   // Output requant, one element a cycle into the result word
@@ -76,6 +85,7 @@ module tau_lane_scale (
     .SHIFT_BITS (6),
     .OUT_BITS   (16)
   ) u_requant_out (
+    .clk    (clk),
     .value  (total[15]),
     .shift  (shift_out),
     .result (out_next)

@@ -24,12 +24,10 @@ module tau_loader (
   output logic         cand_pop,
 
   // Buffer writes
-  output logic         hist_write_valid,
-  output logic         hist_write_buffer,
-  output logic [9:0]   hist_write_index,
+  output logic [7:0]   hist_write_enable,
+  output logic [7:0]   hist_write_index,
   output logic [127:0] hist_write_data,
-  output logic         cand_write_valid,
-  output logic         cand_write_buffer,
+  output logic [1:0]   cand_write_enable,
   output logic [7:0]   cand_write_index,
   output logic [127:0] cand_write_data,
 
@@ -58,6 +56,8 @@ module tau_loader (
   logic       load_done;
   logic       hist_at_final;
   logic       cand_at_final;
+  logic       hist_write_valid;
+  logic       cand_write_valid;
 
   // ==========================================================================
   // Descriptor take
@@ -188,18 +188,26 @@ module tau_loader (
   // Write registers
   // ==========================================================================
 
+  // Write enables are decoded by macro here, so each macro enable pin sees one gate.
   logic hist_write_clk;
   logic cand_write_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hist_write_valid <= 1'b0;
-      cand_write_valid <= 1'b0;
+      hist_write_enable <= '0;
+      cand_write_enable <= '0;
     end else begin
-      hist_write_valid <= hist_pop;
-      cand_write_valid <= cand_pop;
+      for (int m = 0; m < 8; m++) begin
+        hist_write_enable[m] <= hist_pop & ({load_pointer_q, hist_count_q[9:8]} == 3'(m));
+      end
+      for (int b = 0; b < 2; b++) begin
+        cand_write_enable[b] <= cand_pop & (load_pointer_q == 1'(b));
+      end
     end
   end
+
+  assign hist_write_valid = |hist_write_enable;
+  assign cand_write_valid = |cand_write_enable;
 
   tau_clock_gate u_hist_write_gate (
     .clk         (clk),
@@ -210,9 +218,8 @@ module tau_loader (
   );
 
   always_ff @(posedge hist_write_clk) begin
-    hist_write_buffer <= load_pointer_q;
-    hist_write_index  <= hist_count_q;
-    hist_write_data   <= hist_data;
+    hist_write_index <= hist_count_q[7:0];
+    hist_write_data  <= hist_data;
   end
 
   tau_clock_gate u_cand_write_gate (
@@ -224,9 +231,8 @@ module tau_loader (
   );
 
   always_ff @(posedge cand_write_clk) begin
-    cand_write_buffer <= load_pointer_q;
-    cand_write_index  <= cand_count_q;
-    cand_write_data   <= cand_data;
+    cand_write_index <= cand_count_q;
+    cand_write_data  <= cand_data;
   end
 
 endmodule

@@ -37,11 +37,11 @@ module tau_scheduler #(
 
   // Buffer reads
   output logic             hist_read_valid,
-  output logic             hist_read_buffer,
-  output logic [9:0]       hist_read_index,
+  output logic [7:0]       hist_read_enable,
+  output logic [7:0]       hist_read_index,
   output logic             item_load,
   output logic             cand_read_valid,
-  output logic             cand_read_buffer,
+  output logic [1:0]       cand_read_enable,
   output logic [7:0]       cand_read_index,
   output logic [LANES-1:0] cand_load
 );
@@ -62,18 +62,24 @@ module tau_scheduler #(
   logic [4:0] frame_cycle_q;
   logic       decide;
   logic       token_load;
+  logic       hist_slot;
 
+  // Slot flags are decoded a cycle ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_cycle_q <= '0;
+      decide        <= 1'b0;
+      token_load    <= 1'b0;
+      hist_slot     <= 1'b0;
     end else begin
       frame_cycle_q <= frame_cycle_q + 5'd1;
+      decide        <= (frame_cycle_q == DECIDE_CYCLE - 5'd1);
+      token_load    <= (frame_cycle_q == TOKEN_CYCLE - 5'd1);
+      hist_slot     <= (frame_cycle_q == HIST_READ_CYCLE - 5'd1);
     end
   end
 
   assign frame_cycle = frame_cycle_q;
-  assign decide      = (frame_cycle_q == DECIDE_CYCLE);
-  assign token_load  = (frame_cycle_q == TOKEN_CYCLE);
 
   // ==========================================================================
   // User and tile state
@@ -107,21 +113,29 @@ module tau_scheduler #(
   logic [LANES-1:0] tile_mask;
   logic [LANES-1:0] tile_last_lane;
   logic [2:0]       tile_count;
+  logic [8:0]       lane_index [LANES];
 
   // Descriptor fields: item count - 1, candidate count - 1, model
   assign compute_item_final = buffer_desc[compute_pointer_q][9:0];
   assign compute_cand_final = buffer_desc[compute_pointer_q][17:10];
   assign compute_model      = buffer_desc[compute_pointer_q][50];
 
-  // A descriptor reaches the last precompute stage three cycles after the loader takes it,
-  // and the loaded flag four cycles after, so the flag is registered once more for margin.
+  // A new descriptor reaches the fit check six cycles after the loader takes it, and the loaded
+  // flag can rise four cycles after, so the flag is registered three times for margin. The flag
+  // of the compute buffer only rises while that buffer is not in use.
+  logic [1:0] loaded_early_q;
   logic [1:0] loaded_q;
+  logic       compute_loaded_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loaded_q <= '0;
+      loaded_early_q   <= '0;
+      loaded_q         <= '0;
+      compute_loaded_q <= 1'b0;
     end else begin
-      loaded_q <= buffer_loaded;
+      loaded_early_q   <= buffer_loaded;
+      loaded_q         <= loaded_early_q;
+      compute_loaded_q <= loaded_q[compute_pointer_q];
     end
   end
 
@@ -133,19 +147,25 @@ module tau_scheduler #(
     pre_base_q           <= user_active_q ? (base_q + LANE_STEP) : 9'd0;
   end
 
+  for (genvar l = 0; l < LANES; l++) begin : g_tile_lane
+    assign lane_index[l]     = pre_base_q + 9'(l);
+    assign tile_mask[l]      = (lane_index[l] <= {1'b0, pre_cand_final_q});
+    assign tile_last_lane[l] = (lane_index[l] == {1'b0, pre_cand_final_q});
+  end
+
   always_comb begin
     tile_count = '0;
     for (int l = 0; l < LANES; l++) begin
-      tile_mask[l]      = ((pre_base_q + 9'(l)) <= {1'b0, pre_cand_final_q});
-      tile_last_lane[l] = ((pre_base_q + 9'(l)) == {1'b0, pre_cand_final_q});
-      tile_count        = tile_count + {2'b00, tile_mask[l]};
+      tile_count = tile_count + {2'b00, tile_mask_q[l]};
     end
   end
 
+  // A tile that is decided never starts beyond the last candidate, so it is the final tile
+  // exactly when one of its lanes holds the last candidate.
   always_ff @(posedge clk) begin
     tile_mask_q      <= tile_mask;
     tile_last_lane_q <= tile_last_lane;
-    tile_final_q     <= ((pre_base_q + LANE_STEP) > {1'b0, pre_cand_final_q});
+    tile_final_q     <= |tile_last_lane_q;
     tile_count_q     <= tile_count;
     tile_room_q      <= QUEUE_WORDS - {4'd0, tile_count_q};
   end
@@ -155,7 +175,7 @@ module tau_scheduler #(
   // ==========================================================================
 
   logic [6:0] reserved_q;
-  logic       fits;
+  logic       fits_q;
   logic       start_user;
   logic       start_tile;
   logic       continue_tile;
@@ -166,10 +186,19 @@ module tau_scheduler #(
   logic       issue_user_end;
   logic [9:0] item_after;
 
-  // A tile starts only when the queue words not yet reserved cover its active lanes.
-  assign fits          = (reserved_q <= tile_room_q);
-  assign start_user    = ~user_active_q & loaded_q[compute_pointer_q] & model_ready[pre_model_q] & fits;
-  assign start_tile    = user_active_q & ~tile_open_q & fits;
+  // A tile starts only when the queue words not yet reserved cover its active lanes. The check
+  // is registered a cycle ahead of the decision. Reservations land only just after a decision,
+  // so the count can only have fallen since, and the early check is the stricter one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fits_q <= 1'b0;
+    end else begin
+      fits_q <= (reserved_q <= tile_room_q);
+    end
+  end
+
+  assign start_user    = ~user_active_q & compute_loaded_q & model_ready[pre_model_q] & fits_q;
+  assign start_tile    = user_active_q & ~tile_open_q & fits_q;
   assign continue_tile = user_active_q & tile_open_q;
   assign issue         = start_user | start_tile | continue_tile;
   assign new_tile      = start_user | start_tile;
@@ -182,7 +211,7 @@ module tau_scheduler #(
   // Decision registers, held until the next decision
   logic             dec_valid_q;
   logic             dec_buffer_q;
-  logic [9:0]       dec_item_q;
+  logic [tau_pkg::HIST_ADDR_BITS-1:0] dec_item_q;
   logic             dec_first_q;
   logic             dec_tile_end_q;
   logic             dec_user_end_q;
@@ -261,15 +290,28 @@ module tau_scheduler #(
   // Result queue reservation
   // ==========================================================================
 
-  logic [6:0] reserve_words;
-
-  assign reserve_words = (decide & new_tile) ? {4'd0, tile_count_q} : 7'd0;
+  // Reserved and released words are kept as running totals, and their difference never
+  // exceeds 64. Every update reaches the count two cycles late. The reservation still lands
+  // long before the next decision and the first word of the tile, and a late release only
+  // delays a tile start.
+  logic [2:0] reserve_words_q;
+  logic       release_q;
+  logic [6:0] reserve_total_q;
+  logic [6:0] release_total_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserved_q <= '0;
+      reserve_words_q <= '0;
+      release_q       <= 1'b0;
+      reserve_total_q <= '0;
+      release_total_q <= '0;
+      reserved_q      <= '0;
     end else begin
-      reserved_q <= reserved_q + reserve_words - {6'd0, queue_read};
+      reserve_words_q <= (decide & new_tile) ? tile_count_q : 3'd0;
+      release_q       <= queue_read;
+      reserve_total_q <= reserve_total_q + {4'd0, reserve_words_q};
+      release_total_q <= release_total_q + {6'd0, release_q};
+      reserved_q      <= reserve_total_q - release_total_q;
     end
   end
 
@@ -354,13 +396,36 @@ module tau_scheduler #(
     assign cand_read_lane[l] = dec_mask_q[l] & (frame_cycle_q == 5'(CAND_READ_CYCLE + l));
   end
 
+  // Read enables are decoded by macro here, so each macro enable pin sees one gate. The bank
+  // of the decided item is decoded in the cycles before its read.
+  logic       hist_read;
+  logic       cand_read;
+  logic [7:0] hist_bank_q;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      hist_bank_q[m] <= ({dec_buffer_q, dec_item_q[9:8]} == 3'(m));
+    end
+  end
+
+  assign hist_read = dec_valid_q & hist_slot;
+  assign cand_read = dec_valid_q & dec_first_q & (|cand_read_lane);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hist_read_valid <= 1'b0;
-      cand_read_valid <= 1'b0;
+      hist_read_valid  <= 1'b0;
+      hist_read_enable <= '0;
+      cand_read_valid  <= 1'b0;
+      cand_read_enable <= '0;
     end else begin
-      hist_read_valid <= dec_valid_q & (frame_cycle_q == HIST_READ_CYCLE);
-      cand_read_valid <= dec_valid_q & dec_first_q & (|cand_read_lane);
+      hist_read_valid <= hist_read;
+      cand_read_valid <= cand_read;
+      for (int m = 0; m < 8; m++) begin
+        hist_read_enable[m] <= hist_read & hist_bank_q[m];
+      end
+      for (int b = 0; b < 2; b++) begin
+        cand_read_enable[b] <= cand_read & (dec_buffer_q == 1'(b));
+      end
     end
   end
 
@@ -368,10 +433,8 @@ module tau_scheduler #(
     cand_read_index <= dec_base_q + {3'd0, cand_slot};
   end
 
-  assign hist_read_buffer = dec_buffer_q;
-  assign hist_read_index  = dec_item_q;
-  assign cand_read_buffer = dec_buffer_q;
-  assign item_load        = token_load & dec_valid_q;
+  assign hist_read_index = dec_item_q[7:0];
+  assign item_load       = token_load & dec_valid_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_cand_load
     assign cand_load[l] = dec_valid_q & dec_first_q & dec_mask_q[l] & (frame_cycle_q == 5'(CAND_READ_CYCLE + 2 + l));
