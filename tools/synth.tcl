@@ -57,7 +57,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -stages $reports/stages
 write_netlist $netlist
 
 report_results > $reports/synth_results.txt

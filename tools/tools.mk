@@ -26,6 +26,17 @@ RTL_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 # The package goes first, since every module imports it.
 SYNTH_SOURCES = $(filter %/tau_pkg.sv,$(RTL_FILES)) $(filter-out %/tau_pkg.sv,$(RTL_FILES))
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# RVT buffers from BUFx8 to BUFx16f. laypnr's tree builder spends skew on
+# timing unless -max_skew bounds it, and the bound includes its reserve for
+# routing.
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_R \
+                  -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+                  -max_skew 40
+
 # Rules only where this file is not read by the flow's own make
 ifndef TOOLS_SETTINGS_ONLY
 
@@ -43,7 +54,7 @@ $(SYNTHESIS_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-.PHONY: synth floorplan place place-report place-image
+.PHONY: synth floorplan place place-report place-image cts grt route final final-image
 synth: $(SYNTHESIS_NETLIST)
 
 # Each stage writes its database, so a later stage can be rerun alone with
@@ -60,7 +71,28 @@ place-report:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 
 place-image:
-	PLACED_DEF=$(FLOW_RESULTS)/3_place.def PLACED_IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init $(PROJECT_ROOT)/flow/scripts/placed_image.tcl
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
+
+# Clock tree, SRAM clocks and timing repair, from 3_place.odb
+cts:
+	$(FLOW_MAKE) do-cts
+
+# Global route alone, from 4_cts.odb, to judge congestion and timing
+grt:
+	$(FLOW_MAKE) do-5_1_grt
+
+# Global and detailed route and filler cells, from 4_cts.odb
+route:
+	$(FLOW_MAKE) do-route
+
+# Final report at each corner, DEF and GDS, from 5_route.odb. The platform
+# has no metal fill rules, so the flow's fill step only copies the database.
+final:
+	$(FLOW_MAKE) do-finish do-gds
+
+final-image:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
 
 endif
