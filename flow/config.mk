@@ -52,11 +52,15 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 1.5 wide to 1 high and fixed. The core of 662 rows holds the first
-# synthesis (12,963 um2 of cells, 17,157 um2 of macros) at 63%, and lies
-# 3.24 um and 2.16 um inside the die, so it has the die's shape too.
-export DIE_AREA  = 0 0 274.59 183.06
-export CORE_AREA = 3.24 2.16 271.35 180.90
+# Die 1.5 wide to 1 high and fixed. Synthesis at LANES = 3 gives 10,515 um2
+# of standard cells, and the macros' LEF outlines cover 17,157 um2, so 63%
+# asks for a core of 43,923 um2, or 256.7 x 171.1 um at 1.5 to 1. Rounded up
+# to 634 rows of 0.27 um, the core is 256.77 x 171.18 um (63.0%), which is also
+# a whole number of 0.054 um sites. It lies 3.24 um and 2.16 um inside the
+# die, so the die has the same shape. The north row of five macro pairs with
+# 14 um channels takes 237.2 um of the core's width.
+export DIE_AREA  = 0 0 263.25 175.50
+export CORE_AREA = 3.24 2.16 260.01 173.34
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/floorplan_post.tcl
@@ -78,9 +82,34 @@ export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/global_place_post.
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/detail_place_post.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so timing is repaired
+# only after the hook has read the constraints again with the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
+export FUNC_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Hold is repaired at both corners, to 10 ps (library units) beyond the
+# constraints, which covers the step from estimated to extracted wires at the
+# fast corner. The SRAM inputs alone need about 50 ps of hold buffering.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 # Signals stay on M1 to M7, with M1 left to the cells' own pins.
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_post.tcl

@@ -54,5 +54,8 @@ puts "wrote $report"
 # Congestion by a trial global route
 # ----------------------------------------------------------------------------
 
+# The router writes no report when nothing is congested, so an old one goes.
+file delete $::env(REPORTS_DIR)/3_placed_congestion.rpt
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_placed_congestion.rpt

@@ -117,3 +117,6 @@ foreach master_name [lsort [dict keys $swap_count]] {
   puts [format "scan_replace: %-24s %6d swapped" $master_name [dict get $swap_count $master_name]]
 }
 puts "scan_replace: $scan_flop_count scan flops, SE on [$scan_en_net getName], SI open"
+
+# Supply pins of the new cells
+global_connect

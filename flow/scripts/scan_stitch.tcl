@@ -566,3 +566,6 @@ puts [format "scan_stitch: %d synchronizer pairs kept together, %d new QN nets" 
 puts [format "scan_stitch: chain wire about %.0f um between flops" [expr {$wire_total / double([$block getDbUnitsPerMicron])}]]
 puts "scan_stitch: scan_en drives $scan_en_loads loads through $buffer_count buffers in $levels levels, [llength $old_cells] cells replaced"
 puts "scan_stitch: chains written to $chains_file"
+
+# Supply pins of the new cells
+global_connect

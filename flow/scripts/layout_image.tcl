@@ -1,9 +1,9 @@
 # ============================================================================
-# placed_image.tcl
-# Picture of the placed design from its DEF
+# layout_image.tcl
+# Picture of a layout from its DEF
 # ============================================================================
 
-# Environment: PLACED_DEF, PLACED_IMAGE
+# Environment: LAYOUT_DEF, LAYOUT_IMAGE
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -11,7 +11,7 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
-read_def $::env(PLACED_DEF)
+read_def $::env(LAYOUT_DEF)
 
 # The display controls need a window, so the supply wires are taken out of
 # this session's copy instead, to leave cells, macros and pins in view.
@@ -19,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -resolution 0.15 $::env(PLACED_IMAGE)
+save_image -resolution 0.15 $::env(LAYOUT_IMAGE)
