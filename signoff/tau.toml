@@ -7,9 +7,9 @@ include = "signoff/tau.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/tau/synth/tau.v"
-def   = "build/tau/final/tau.def"
-gds   = "build/tau/final/tau.gds"
+synth = "build/flow/synth/tau.v"
+def   = "build/flow/results/asap7/tau/base/6_final.def"
+gds   = "build/flow/results/asap7/tau/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -22,6 +22,56 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The scan ports carry no functional data, so the functional mode gives
+# them no budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# In shift the tester takes a quarter of the 10 ns period on each side of
+# the chains, and the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "hist_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name      = "cand_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # ----------------------------------------------------------------------------
 # Macros
