@@ -265,8 +265,9 @@ History and candidates
 After a descriptor is accepted, the history stream carries exactly N beats for that user (item i
 is beat i) and the candidate stream exactly C beats (candidate c is beat c). Users follow one
 another in descriptor order on both streams. The two streams are independent, and the block may
-hold either ready low for any number of cycles. A beat is accepted only for a user whose descriptor
-has been accepted, so the readies stay low while no accepted user has beats outstanding.
+hold either ready low for any number of cycles. Each stream has an input register and a skid
+register at the pins, so the block can accept up to two beats of a stream before the descriptor
+of their user, and holds them until that user is loaded.
 
 tlast should be high on beat N - 1 of each user on the history stream and on beat C - 1 on the
 candidate stream. The block checks each accepted beat against its own count:
@@ -299,15 +300,36 @@ The register port is a level handshake on clk_csr:
 #. The requester raises csr_req with csr_we, csr_addr and csr_wdata stable.
 #. It holds them until csr_ack is high.
 #. It then drops csr_req, and the block drops csr_ack.
-#. The next request may start once csr_ack is low.
+#. The next request may start once csr_ack has been seen low.
 
-csr_rdata is valid while csr_ack is high. It returns the register's value for a read and 0 for a
-write. The port serves one request at a time.
+The requester must raise csr_req only after it has seen csr_ack low. This holds across a csr reset
+too, because csr_ack can stay high, or still rise, up to two clk_csr edges after the reset
+synchronizer has sampled rst_csr_n low (section Latencies). csr_rdata is valid while csr_ack is
+high after a read, and after a write it has no defined value. The port serves one request at a
+time, and it requires clk to run faster than clk_csr.
 
-While neither reset is asserted, csr_ack rises within 12 clk_csr cycles of the first clk_csr edge
-that samples csr_req high, for every register and every request, and falls within 8 clk_csr cycles
-of the first edge that samples csr_req low. No access waits on the computation, the streams or the
-result sink. A request waits while the core is in reset (section Resets).
+csr_ack rises within 12 clk_csr cycles of the first clk_csr edge that samples csr_req high, for
+every register and every request. It falls within 8 clk_csr cycles of the first edge that samples
+csr_req low, and the block drops it one cycle after that edge. The 12 cycles exclude any time the
+core spends in reset, and for a request raised during or just after a csr reset they count from
+exit edge 6 of that reset (section Latencies). No access waits on the computation, the streams or
+the result sink.
+
+The latencies measured by the testbench, from csr_req rising to csr_ack rising, are listed below.
+A MODEL_CTRL write takes one more core cycle than a plain access, for its checks, before the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - clk_csr cycles
+   * - Read, or write other than a commit
+     - 5 to 6 (about 18 to 23 clk cycles)
+   * - Commit (write of slice 7)
+     - 6
+   * - MODEL_CTRL write that loads one model
+     - 6 to 7 (at most 8 by analysis)
 
 Register map
 ------------
@@ -480,7 +502,8 @@ Behaviour
 Each reset acts on its own domain, as given in the specification, section Resets. While its domain
 is in reset a port accepts nothing. During a core reset desc_ready, hist_tready, cand_tready and
 res_tvalid are low, and during a csr reset csr_ack is low. rst_n must stay low for at least one
-clk period, and rst_csr_n for at least one clk_csr period, so that every synchronizer samples it.
+clk period. rst_csr_n must stay low for at least one clk_csr period, so that it is low across a
+rising edge of clk_csr and of clk and both of its synchronizers sample it.
 
 A core reset drops every user in flight, with its accepted descriptors, beats, lane state and
 queued results, and clears the busy bits. It keeps the weight memory, the model register sets, the
@@ -495,75 +518,95 @@ Latencies
 ---------
 
 The latencies are counted in rising edges of the clock named. Edge 1 is the first edge at which the
-synchronizer's first flop captures the new level of the reset pin, which is the first or the second
-edge after the pin changes. An entry value is the edge after which the signal holds its reset value.
-An exit value is the first edge after which the signal may leave its reset value. The values are
-listed below.
+reset synchronizer's first flop captures the new level of the reset pin, which is the first or the
+second edge after the pin changes. rst_csr_n has one synchronizer in each clock, and each counts
+its own edges. The events are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 44 12 13 13
+   :widths: 14 10 10 8 58
 
    * - Reset
-     - Signal or action
+     - Phase
      - Clock
-     - Entry
-     - Exit
+     - Edge
+     - Event
    * - rst_n
-     - Early reset
-     - clk
-     - 2
-     - 2
-   * - rst_n
-     - Logic reset
+     - entry
      - clk
      - 3
-     - 3
+     - The ready and valid flops are reset at this edge, so desc_ready, hist_tready, cand_tready
+       and res_tvalid are low after it. A transfer at this edge still completes, and a beat or
+       descriptor taken at it is dropped with the users in flight.
    * - rst_n
-     - Reset of the ready and valid flops (early or logic)
-     - clk
-     - 2
-     - 3
-   * - rst_n
-     - desc_ready, hist_tready, cand_tready, res_tvalid low
-     - clk
-     - 3
-     - 4
-   * - rst_n
-     - Core registers take their reset value
+     - entry
      - clk
      - 4
-     - 4
+     - Every core register with a reset takes its reset value.
    * - rst_n
-     - Last transfer before, first transfer after, on any core port
+     - exit
      - clk
      - 3
+     - Last edge of the core logic reset. The logic runs normally from edge 4.
+   * - rst_n
+     - exit
+     - clk
+     - 4
+     - desc_ready, hist_tready and cand_tready may rise after this edge.
+   * - rst_n
+     - exit
+     - clk
      - 5
+     - First edge at which a descriptor or beat can be accepted.
    * - rst_csr_n
-     - Reset of the csr_ack flop (early or logic)
+     - entry
      - clk_csr
-     - 2
+     - 1, 2
+     - csr_ack can still rise for a request that the clk half has finished, with the read data of
+       that request.
+   * - rst_csr_n
+     - entry
+     - clk_csr
      - 3
+     - csr_ack and the request and live levels are reset at this edge, so csr_ack is low after it.
    * - rst_csr_n
-     - csr_ack low
-     - clk_csr
-     - 3
-     - 4
-   * - rst_csr_n
-     - Register-side bridge registers take their reset value
+     - entry
      - clk_csr
      - 4
-     - 4
+     - The clk_csr half of the bridge takes its reset value, and csr_rdata reads 0 after it.
    * - rst_csr_n
-     - Core-side bridge and register block take their reset value
+     - entry
      - clk
      - 4
-     - 4
+     - The clk half of the bridge, the staging register, the ready bits and the sticky errors take
+       their reset value.
+   * - rst_csr_n
+     - exit
+     - clk_csr
+     - 3
+     - Last edge of the clk_csr logic reset.
+   * - rst_csr_n
+     - exit
+     - clk_csr
+     - 5
+     - The live level rises after this edge.
+   * - rst_csr_n
+     - exit
+     - clk_csr
+     - 6
+     - First edge at which a request can be launched, whether csr_req was held through the reset
+       or raised after it.
+   * - rst_csr_n
+     - exit
+     - clk
+     - 3
+     - Last edge of the clk half's reset. It accepts a request only after it has seen the live
+       level low and then high.
 
-The logic reset, asserted after entry edge 3, takes effect at edge 4, and the logic runs normally
-from exit edge 4. The port flops are reset by the early reset or the logic reset, so they enter
-reset one edge before the logic and leave it at the same edge. A transfer at entry edge 3
-completes normally, because the logic behind the port is still out of reset at that edge.
+The ready, valid and acknowledge flops are reset by the early reset or the logic reset, so they
+enter reset one edge before the logic behind them and leave it at the same edge. No handshake
+completes on an edge at which that logic is in reset. res_tvalid stays low through the reset and
+after it, until a result of a user accepted after the reset reaches the output stage.
 
 Requests and resources that meet
 ================================
@@ -608,17 +651,20 @@ The outcome of every case in which requests can meet on one address or resource 
      - The stream's own error bit is set at the offending beat. Counting goes on, and every item,
        candidate and result is as if tlast had been correct.
    * - Core reset during a register access
-     - The request waits until the core reset ends and then runs once. A request that the core
-       side was executing when the reset came runs again from its start, which gives the same
-       result because the staging register and the register block keep their values. csr_ack
-       rises after it.
+     - The request waits until the core reset ends and then runs once, because the bridge and the
+       register block keep their state. A request that the clk half had begun continues after the
+       reset, and a model load that the reset cut short starts again from word 16, with ready[m]
+       set only at its end. csr_ack rises after the request is done.
    * - Csr reset during a register access
-     - The request is dropped and is never acknowledged. It has taken effect only if the core side
-       executed it before the reset reached the core side. A dropped commit leaves the weight word
-       either entirely old or entirely new. A csr_req still high after the reset is a new request,
-       served once the synchronized acknowledge reads low.
+     - If the clk half finished the request before the reset reached it, csr_ack may still rise at
+       entry edge 1 or 2 with the read data of that request. Otherwise the request is dropped and
+       never acknowledged, and it has taken effect only if the clk half executed it before the
+       reset reached that half. A dropped commit leaves the weight word either entirely old or
+       entirely new. A csr_req still high after the reset is a new request, launched at exit edge
+       6 at the earliest and run once.
    * - Register access in the first cycle after a reset
-     - Served once and normally, after either reset.
+     - Served once and normally, after either reset. After a csr reset it is launched at exit
+       edge 6 at the earliest.
    * - Csr reset with users in flight
      - Users in flight finish with their register sets and their results leave normally. The busy
        bits go on counting. Users not yet started wait until ready is set again. Errors after the

@@ -20,10 +20,10 @@ candidate. It is one flat hard macro in ASAP7. The core clock ``clk`` runs at 68
 corner (SS, 0.63 V, 100 C) and the register port clock ``clk_csr`` at 2.5 ns, asynchronous to the
 core.
 
-The parameter ``LANES`` sets the number of candidate lanes. It is 4 as planned, and may be set from
-2 to 5 after the first synthesis to the value whose placed cell count after hold repair comes
-nearest to 78,000, with a tie going to 4. Every lane, macro and interface is built at full size
-from the first synthesis.
+The parameter ``LANES`` sets the number of candidate lanes. It is 3, the default of the top
+module, chosen after the first synthesis as the value whose placed cell count comes nearest to
+78,000 (section Lane count). The design accepts 2 to 5. Every lane, macro and interface is built at
+full size from the first synthesis.
 
 The main figures are listed below.
 
@@ -38,7 +38,7 @@ The main figures are listed below.
    * - Register clock, ``clk_csr``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
    * - Candidate lanes
-     - ``LANES`` = 4 (2 to 5 accepted)
+     - ``LANES`` = 3 (2 to 5 accepted)
    * - Sustained rate
      - one pair every 32/``LANES`` cycles, within 5%
    * - History length, candidates, segments
@@ -46,7 +46,7 @@ The main figures are listed below.
    * - Macros
      - ten fakeram_256x128, two fakeram7_64x256
    * - Placed cells (estimate)
-     - 78,000 at ``LANES`` = 4
+     - 77,000 to 80,000 at ``LANES`` = 3
    * - Core (estimate)
      - 259 x 173 um
 
@@ -201,6 +201,36 @@ The next tile, and the next user's first tile, follow in the next frame when the
 are loaded, its model is ready and the result queue has room (section Result queue). Users start
 strictly in descriptor order, so a user that waits blocks the users behind it.
 
+Scheduler
+---------
+
+The scheduler decides once a frame, at frame cycle 20, what the next frame carries: the next item
+of the open tile, the first item of a new tile or of the next user, or a bubble. The item decided in
+frame f - 1 is presented in frame f. The slots of one frame are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Frame cycle
+     - Action
+   * - 19
+     - Result queue check for a new tile, registered for the decision
+   * - 20
+     - Decision, which loads the decision registers at the end of the cycle
+   * - 26 + l
+     - Candidate read for lane l, at the first item of a tile only
+   * - 30
+     - History read of the decided item
+   * - 31
+     - Bank mux register and token registers load at the end of the cycle
+
+Accepted descriptors wait in a queue of four ahead of the loader. The loader takes the next
+descriptor only when its target buffer is free and both streams of the previous user are complete,
+and it then fills the history and candidate buffers at the same time. With the unit idle, the first
+token of a user is presented 19 to 50 cycles after the last beat of its streams is accepted. The
+spread comes from the place in the frame at which the loaded buffer reaches the decision.
+
 Control carried by each item
 ----------------------------
 
@@ -307,11 +337,13 @@ An item whose token is presented at the start of frame f passes through the lane
      - Step
      - Resources
    * - f
-     - Operands: d and p of the 16 elements, x assembled
-     - Subtract units and elementwise multipliers, four cycles and their pipeline
+     - Operands: item and candidate captured at the frame start, d and p of the 16 elements.
+       Each group of x is rewritten just before layer 1 first reads it, the last groups early in
+       frame f + 1.
+     - Subtract units and elementwise multipliers
    * - f + 1
-     - Layer 1: chunk t at frame cycle t, neuron j at cycles 4j to 4j + 3, bias, ReLU and requant
-       to h[j]
+     - Layer 1: chunk t at frame cycle t, neuron j from chunks 4j to 4j + 3, bias, ReLU and
+       requant to h[j]
      - Layer 1 multipliers, every cycle, and chunk t of the weight memory at cycle t
    * - f + 1, f + 2
      - Layer 2: W2[j] * h[j] as each h[j] is ready, bias and requant to a
@@ -319,16 +351,16 @@ An item whose token is presented at the start of frame f passes through the lane
    * - f + 2
      - Pooling: acc[e] = acc[e] + a * v[e], or a * v[e] after a segment end
      - Pooling multipliers and accumulators
-   * - f + 3
-     - At a segment end, total[e] = total[e] + scale[k] * acc[e], serial over e. At the tile end,
-       out[e] = requant(total[e], shift_out, 16)
+   * - f + 2, f + 3
+     - At a segment end, total[e] = total[e] + scale[k] * acc[e], serial over e, from the cycle
+       after the last pooling add. At the tile end, out[e] = requant(total[e], shift_out, 16).
      - Scale multiplier, totals, output requant
-   * - by the end of f + 4
+   * - f + 3
      - Result word valid, held until the result writer takes it
      - Result register
 
-The frame of a step is nominal. A step's pipeline may run into the next frame, and the lane may
-move work within these frames, as long as the rules below hold.
+A step's pipeline may run into the next frame, as the table shows, and the lane may move work
+within these frames as long as the rules below hold.
 
 * Every resource serves one item a frame.
 * Layer 1 multiplies chunk t at frame cycle t of frame f + 1.
@@ -337,7 +369,8 @@ move work within these frames, as long as the rules below hold.
 * total[e] of a finished tile is captured for its result before the next tile's first segment end
   adds to it. A segment of one item can end one frame after the tile end.
 * The result is valid no later than the end of frame f + 4. The result writer takes the words of
-  all lanes within 8 cycles of result valid, in lane order.
+  all lanes within 8 cycles of result valid, in lane order. The schedule above has the word valid
+  in frame f + 3.
 
 Each lane keeps its own copy of the item for as long as its stages need it: in the operand stage,
 in the layer 1 operands, and in the pooling stage one frame later. These copies are the retiming
@@ -358,6 +391,12 @@ released when it is read out of the macro. Without the reservation, a stalled si
 one item each would bring up to five tiles of results to a full queue, and the lanes cannot stall
 because they run in lockstep. The scheduler issues bubbles while the queue lacks room.
 
+The check is registered at frame cycle 19, a cycle ahead of the decision. Reserved and released
+words are kept as two running totals, and their registered difference reaches the check two
+cycles after each change. Between the check and the decision the count can only fall, so the
+early check is the stricter one. A reservation lands long before the next decision and the tile's
+first result word, and a late release can only postpone a tile start.
+
 Throughput
 ----------
 
@@ -371,7 +410,20 @@ ceil(C / ``LANES``) * N * 32. The measured cycles run from the first descriptor 
 last result beat accepted, with the sources always valid and the result sink always ready. The
 idle lanes of a partial tile count as busy in both. The limit is 95. The first user's load and the
 pipeline fill at the end are the only planned losses, because every later user is loaded into the
-free buffer while the current one computes.
+free buffer while the current one computes. The workload run at ``LANES`` = 3 measures 99.91.
+
+The latencies that set these losses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Interval
+     - Core cycles
+   * - Last stream beat of a user accepted to its first token, unit idle
+     - 19 to 50
+   * - Token of a tile's last item presented to res_tvalid of its first result, sink ready
+     - about 99 to 109
 
 Memories
 ========
@@ -380,29 +432,31 @@ Macros
 ------
 
 All twelve macros are ASAP7 fakeram views behind the wrapper modules ``tau_sram_256x128`` and
-``tau_sram_64x256``, each with its macro instance ``u_macro``. The macros are listed below.
+``tau_sram_64x256``, each with its macro instance ``u_macro``. The weight memory is placed inside
+the control unit, and the others at the top level. The macros are listed below with their instance
+paths in ``tau``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 16 38
+   :widths: 36 18 14 32
 
    * - Instance
      - Macro
      - Size (um)
      - Role
-   * - u_hist_mem[0..7]
+   * - u_hist_mem[0..7].u_macro
      - fakeram_256x128
      - 16.72 x 84.0
      - History, two buffers of four macros (1,024 items each)
-   * - u_cand_mem[0..1]
+   * - u_cand_mem[0..1].u_macro
      - fakeram_256x128
      - 16.72 x 84.0
      - Candidates, one macro per buffer (256 candidates)
-   * - u_weight_mem
+   * - u_control.u_weight_store.u_weight_mem.u_macro
      - fakeram7_64x256
      - 33.25 x 46.8
      - Two models of 32 words each
-   * - u_result_mem
+   * - u_result_mem.u_macro
      - fakeram7_64x256
      - 33.25 x 46.8
      - Result queue, 64 words
@@ -419,9 +473,11 @@ History and candidate buffers
 History and candidates work as ping-pong pairs. Item i of buffer b lies in macro 4b + i[9:8] at
 address i[7:0], and candidate c of buffer b in u_cand_mem[b] at address c. The next user's history
 and candidates are written into the free buffer while the current user is read from the other, so
-every history is read from its macro once a frame and every candidate once a tile. A buffer is free
-again after the scheduler's last read of it. A user starts only when both of its buffers are fully
-loaded.
+every history is read from its macro once a frame and every candidate once a tile. A buffer pair
+is freed at the edge that loads its user's last token into the token registers, which follows the
+last read of both macros. The loader writes only a free buffer and the scheduler reads only a
+loaded one, so a read and a write never meet on one macro. A user starts only when both of its
+buffers are fully loaded.
 
 Weight memory
 -------------
@@ -618,6 +674,38 @@ estimate for that reason.
 Floorplan
 =========
 
+Lane count
+----------
+
+``LANES`` was chosen after the first synthesis of the full-size RTL at the slow corner, at three and
+four lanes. The first placement at four lanes held 1.095 times the synthesized cell count before
+the clock tree and hold repair, and the same ratio gives the placed count at three lanes. The
+figures are listed below. The cell counts include the 12 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 22 36
+
+   * - LANES
+     - Synthesized cells
+     - Registers
+     - Cell area (um²)
+     - Placed cells
+   * - 4
+     - 86,788
+     - 20,655
+     - 12,963.0
+     - 95,064 before the tree, about 99,000 after it and hold repair
+   * - 3
+     - 67,535
+     - 16,591
+     - 10,071.6
+     - about 74,000 before the tree, 77,000 to 80,000 after it and hold repair (estimate)
+
+Three lanes come nearest to the planned 78,000 placed cells. The lane comes to about 18,000
+cells against the 16,000 of the plan, which accounts for most of the difference between the plan
+and four lanes.
+
 Die size
 --------
 
@@ -675,7 +763,7 @@ Macros are never rotated. The regions are listed below.
    * - South centre
      - Weight macro (R0), register port logic, synchronizers
    * - Band west and east of the centre
-     - Lanes 0 and 1 on the west, lanes 2 and 3 on the east (lane 4 east of them at LANES = 5)
+     - Lanes 0 and 1 west of the centre, lane 2 east of it
    * - East side, below the row
      - Result queue macro in MY, pins facing east across at least 14 um
    * - East strip
@@ -777,11 +865,11 @@ The reset domains are listed below.
        output stage, busy counts
    * - Register bridge
      - rst_csr_n into clk_csr and into clk
-     - Both halves of the bridge (request and acknowledge synchronizers, captured address and
-       data, read data), staging register, ready bits, sticky errors
+     - Both halves of the bridge (request, acknowledge and live levels and their synchronizers,
+       held and captured request, csr_rdata), staging register, ready bits, sticky errors
    * - No reset
      - none
-     - Memory contents, model register sets
+     - Memory contents, model register sets, held read data of the clk half of the bridge
 
 A core reset alone drops every user in flight, with its queued descriptors, loaded buffers, lane
 state and queued results. It keeps the memory contents, the model register sets, the ready bits,
@@ -793,14 +881,37 @@ and the sticky errors. The core keeps running, and users in flight finish with t
 sets. Users that have not started wait until software sets their model's ready bit again, which
 reloads the set from the weight memory.
 
+Register port crossing
+----------------------
+
+The register port crosses between the clocks on three levels, each through a two-flop
+synchronizer. The clk_csr half raises the request level when it launches a request, and holds the
+write bit, address and data in registers until the acknowledge. The clk half captures them once,
+at the synchronized request edge. When the request is done, the clk half raises the acknowledge
+level and holds the read data in a register, and the clk_csr half takes that data as it raises
+csr_ack. The third level, live, rises two clk_csr cycles after the clk_csr half leaves its reset,
+when its acknowledge synchronizer has settled to the real level.
+
+Each half sees rst_csr_n through its own synchronizer, and the clk half can leave a short csr reset
+up to two clk_csr cycles before the clk_csr half enters its own. A request launched in that window
+would run in the clk half and be launched again after the reset. The clk half therefore accepts a
+request only after it has seen the synchronized live level low and then high, and the reset of the
+clk_csr half drops any request launched before that. The handshake relies on clk running faster
+than clk_csr, which holds in the functional mode.
+
+The held read data of the clk half has no reset. A csr reset can reach the clk half while an
+acknowledge is already on its way, and the clk_csr half, still out of reset, then takes the data of
+that request with it.
+
 Scan and clock gating
 =====================
 
 Scan is full. Flops are swapped for SDFH scan flops after the floorplan and stitched by location
 after the first global placement into 16 chains. Chains 0 to 14 hold the clk flops and chain 15
 the clk_csr flops, so no chain mixes clocks. No chain ends on the first stage of a synchronizer,
-because that flop would then drive a scan output port in functional mode. At the planned size
-chains 0 to 14 hold about 1,040 flops each, and shift runs at 100 MHz. The scan ports stand in the
+because that flop would then drive a scan output port in functional mode. With the 16,591
+registers of the first synthesis at ``LANES`` = 3, chains 0 to 14 hold about 1,100 flops each, and
+shift runs at 100 MHz. The scan ports stand in the
 RTL with scan_out tied low until stitching.
 
 Clock gates are ICG cells behind the wrapper ``tau_clock_gate``, with their test enable on scan_en.
