@@ -50,17 +50,20 @@ module tau_result_out (
     .gated_clk   (output_clk)
   );
 
+  // res_tlast is a control output, so it is reset and never takes the flag of
+  // an empty read.
   always_ff @(posedge output_clk) begin
     if (rst_out) begin
       output_valid_q <= 1'b0;
+      res_tlast      <= 1'b0;
     end else begin
       output_valid_q <= spare_valid_q | in_valid;
+      res_tlast      <= spare_valid_q ? spare_last_q : in_valid & in_last;
     end
   end
 
   always_ff @(posedge output_clk) begin
     res_tdata <= spare_valid_q ? spare_data_q : in_data;
-    res_tlast <= spare_valid_q ? spare_last_q : in_last;
   end
 
   assign res_tvalid = output_valid_q;
