@@ -1,0 +1,11 @@
+# ============================================================================
+# own_tools.mk
+# Simulator settings of the project's own checks
+# ============================================================================
+
+# Reset simulation. The simulator takes -f, --top and plusargs, and starts
+# every register at X. RESET_RANDOM_START runs the design in two states from
+# a random start instead, with SEED standing for the seed.
+RESET_SIMULATOR    ?= poppy sim --threads 4
+RESET_RANDOM_START ?= --two-state=random:SEED --two-state-module tau
+export RESET_SIMULATOR RESET_RANDOM_START
