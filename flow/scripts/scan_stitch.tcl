@@ -18,8 +18,10 @@ namespace eval scan_stitch {
 # Chains per clock port, numbered in this order from chain 0
 set chain_plan       {clk 15 clk_csr 1}
 set sync_first_stage {*stage1_q*}
-set buffer_master    BUFx4_ASAP7_75t_R
-set scan_en_fanout   16
+# A BUFx4 driving 16 spread loads left their inputs at 324 ps of slew at SS,
+# over the 320 ps limit, so the tree uses BUFx6f and 12 loads a buffer.
+set buffer_master    BUFx6f_ASAP7_75t_R
+set scan_en_fanout   12
 
 foreach {variable setting} {
   SCAN_CHAIN_PLAN chain_plan SCAN_SYNC_FIRST_STAGE sync_first_stage
@@ -200,7 +202,10 @@ proc scan_stitch::release_output { bterm } {
       if { $load_count == 1 } {
         odb::dbInst_destroy $inst
       } elseif { $load == $bterm } {
-        $bterm connect [odb::dbNet_create [$net getBlock] "[$bterm getName]_released"]
+        # The constant keeps its other loads on a net of its own name, so
+        # that no inner net is left with the port's name.
+        $net rename "[$bterm getName]_tie"
+        $bterm connect [odb::dbNet_create [$net getBlock] [$bterm getName]]
       } else {
         $load disconnect
       }
