@@ -56,6 +56,7 @@ module tau_lane (
   logic       neuron_first;
   logic [2:0] weight2_neuron;
   logic       layer2_first;
+  logic       load_hidden;
   logic       load_attention;
   logic       load_pool_value;
   logic       pool_multiply_slot;
@@ -93,6 +94,7 @@ module tau_lane (
     neuron_first          <= next_cycle[1:0] == 2'd3;
     weight2_neuron        <= weight2_next;
     layer2_first          <= next_cycle == 5'd11;
+    load_hidden           <= next_cycle[1:0] == 2'd1;
     load_attention        <= next_cycle == 5'd10;
     load_pool_value       <= next_cycle == 5'd0;
     pool_multiply_slot    <= next_cycle >= 5'd10 && next_cycle <= 5'd13;
@@ -385,6 +387,7 @@ module tau_lane (
     .shift_hidden    (shift_hidden),
     .shift_attention (shift_attention),
     .first           (layer2_first),
+    .load_hidden     (load_hidden),
     .load_attention  (load_attention),
     .attention       (attention)
   );

@@ -12,6 +12,7 @@ module tau_lane_layer2 (
   input  logic [4:0]          shift_hidden,
   input  logic [4:0]          shift_attention,
   input  logic                first,
+  input  logic                load_hidden,
   input  logic                load_attention,
   output logic [15:0]         attention
 );
@@ -55,8 +56,10 @@ module tau_lane_layer2 (
     .result (hidden_next)
   );
 
+  // The hidden value is zero between neurons, so the sum takes one product
+  // for each.
   always_ff @(posedge clk) begin
-    hidden <= hidden_next;
+    hidden <= load_hidden ? hidden_next : '0;
     weight <= weight2;
     bias   <= bias2;
   end
