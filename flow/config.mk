@@ -52,15 +52,16 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 1.5 wide to 1 high and fixed. Synthesis at LANES = 3 gives 10,515 um2
-# of standard cells, and the macros' LEF outlines cover 17,157 um2, so 63%
-# asks for a core of 43,923 um2, or 256.7 x 171.1 um at 1.5 to 1. Rounded up
-# to 634 rows of 0.27 um, the core is 256.77 x 171.18 um (63.0%), which is also
-# a whole number of 0.054 um sites. It lies 3.24 um and 2.16 um inside the
-# die, so the die has the same shape. The north row of five macro pairs with
-# 14 um channels takes 237.2 um of the core's width.
-export DIE_AREA  = 0 0 263.25 175.50
-export CORE_AREA = 3.24 2.16 260.01 173.34
+# Die 1.5 wide to 1 high and fixed at 63% utilization of the first placement.
+# The first placement at LANES = 3 holds 12,213 um2 of standard cells (scan
+# flops and placement repair included) and 186 um2 of taps, and the macros'
+# LEF outlines cover 17,157 um2, so 63% asks for a core of 46,915 um2, or
+# 265.3 x 176.8 um at 1.5 to 1. Rounded up to 655 rows of 0.27 um and 4,913
+# sites of 0.054 um, the core is 265.302 x 176.85 um. It lies 3.24 um and
+# 2.16 um inside the die, so the die has the same shape. The north row of
+# five macro pairs with 14 um channels takes 237.2 um of the core's width.
+export DIE_AREA  = 0 0 271.782 181.17
+export CORE_AREA = 3.24 2.16 268.542 179.01
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/floorplan_post.tcl
@@ -106,6 +107,16 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Vt recovery
+# ----------------------------------------------------------------------------
+
+# LVT and SLVT cells of the routed design go to RVT where 25 ps of setup
+# slack at the slow corner remain through them and their drivers. The shift
+# mode is checked on the result.
+export VT_RECOVERY_SETUP_MARGIN = 25
+export SHIFT_SDC                = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # ----------------------------------------------------------------------------
 # Final report

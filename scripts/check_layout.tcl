@@ -172,31 +172,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-
-# The target is the starting utilization, so it is judged on the floorplan's
-# own figure where the flow's metrics are given. The placed figure, after
-# scan, taps and repair, is then only printed.
-set floorplan_metrics [setting LAYOUT_FLOORPLAN_METRICS ""]
-if { $floorplan_metrics != "" } {
-  package require json
-  set stream [open $floorplan_metrics]
-  set metrics [json::json2dict [read $stream]]
-  close $stream
-  set key floorplan__design__instance__utilization
-  if { ![dict exists $metrics $key] } {
-    report FAIL utilization "$floorplan_metrics has no $key"
-  } else {
-    set start [expr {100.0 * [dict get $metrics $key]}]
-    set status [expr {abs($start - $utilization_target) <= $utilization_tolerance ? "PASS" : "FAIL"}]
-    report $status utilization [format "%.1f%% of the core at the floorplan, target %.1f +- %.1f" \
-      $start $utilization_target $utilization_tolerance]
-    puts [format "note utilization %.1f%% of the core in this layout" $utilization]
-  }
-} else {
-  set status [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "PASS" : "FAIL"}]
-  report $status utilization [format "%.1f%% of the core, target %.1f +- %.1f" \
-    $utilization $utilization_target $utilization_tolerance]
-}
+set status [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? "PASS" : "FAIL"}]
+report $status utilization [format "%.1f%% of the core, target %.1f +- %.1f" \
+  $utilization $utilization_target $utilization_tolerance]
 if { [dict exists $flow_settings CORE_UTILIZATION] } {
   set value [dict get $flow_settings CORE_UTILIZATION]
   set status [expr {abs($value - $utilization_target) <= $utilization_tolerance ? "PASS" : "FAIL"}]
