@@ -1,0 +1,98 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of the tau block
+# ============================================================================
+
+# Synthesis and layout stages (synth, floorplan, place, cts, route, final),
+# equivalence (equiv), the own checks after sign-off (own-checks) and the
+# hand-off views (views)
+include tools/tools.mk
+include tools/equiv.mk
+include mk/own_checks.mk
+include mk/views.mk
+
+SIGNOFF_CONFIG = signoff/tau.toml
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/tau/base
+
+.PHONY: test bench flow early layout-check routed-check flow-gate scan-shift scan-shift-negative \
+        ci signoff clean
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Layout, one pass through every stage
+# ----------------------------------------------------------------------------
+
+flow:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) final-image
+
+# ----------------------------------------------------------------------------
+# Checks of the layout
+# ----------------------------------------------------------------------------
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+
+layout-check:
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS=$(FLOW_CONFIG) \
+	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	    openroad -exit -no_init scripts/check_layout.tcl
+
+routed-check:
+	ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit -no_init scripts/check_routed.tcl
+
+flow-gate:
+	python3 scripts/flow_gate.py $(FLOW_LOGS) --pending signoff/pending
+
+# Shift through every chain of the final netlist, which equiv writes
+scan-shift:
+	tclsh tests/scan/scan_shift.tcl -netlist $(EQUIV_DIR)/layout.v -chains $(FLOW_RESULTS)/scan_chains.txt \
+	    -models "$(wildcard sim/macros/*.sv)" -work build/scan/shift
+
+scan-shift-negative:
+	tclsh tests/scan/scan_shift.tcl -netlist $(EQUIV_DIR)/layout.v -chains $(FLOW_RESULTS)/scan_chains.txt \
+	    -models "$(wildcard sim/macros/*.sv)" -work build/scan/cut -cut
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	$(MAKE) test
+	$(MAKE) flow
+	$(MAKE) early
+	$(MAKE) layout-check
+	$(MAKE) routed-check
+	$(MAKE) flow-gate
+	$(MAKE) equiv
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean build
+# ----------------------------------------------------------------------------
+
+signoff:
+	rm -rf build/flow build/eq
+	$(MAKE) flow
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) scan-shift
+	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf build/flow build/signoff build/eq build/own build/scan build/views

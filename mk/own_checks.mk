@@ -1,0 +1,77 @@
+# ============================================================================
+# own_checks.mk
+# Own sign-off scripts, run after the sign-off command
+# ============================================================================
+
+# Included by the Makefile after tools/tools.mk, which sets FLOW_RESULTS
+include tools/own_tools.mk
+
+OWN_WORK          = build/own
+OWN_OPENROAD      = openroad -exit -no_init -threads 4
+FINAL_DEF        ?= $(FLOW_RESULTS)/6_final.def
+PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/6_final.def
+SYNTH_NETLIST    ?= build/flow/synth/tau.v
+
+.PHONY: own-checks own-negative reset-sim vt-mix leakage-before utilization utilization-final \
+        reset-sim-negative vt-mix-negative utilization-negative
+
+own-checks: reset-sim vt-mix leakage-before utilization utilization-final
+
+own-negative: reset-sim-negative vt-mix-negative utilization-negative
+
+# ----------------------------------------------------------------------------
+# Reset from unknown and random states
+# ----------------------------------------------------------------------------
+
+reset-sim:
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset
+
+# A stream ready flop without reset, in a copy of the RTL
+reset-sim-negative:
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset_fault -fault
+
+# ----------------------------------------------------------------------------
+# Vt mix and leakage at TT
+# ----------------------------------------------------------------------------
+
+vt-mix:
+	mkdir -p $(OWN_WORK)/vt
+	VT_DEF=$(FINAL_DEF) $(OWN_OPENROAD) scripts/vt_mix.tcl > $(OWN_WORK)/vt/final.log 2>&1; \
+	    status=$$?; sed -n '/^vt_mix: design/,$$p' $(OWN_WORK)/vt/final.log | grep -v '^\['; exit $$status
+
+# The mix is judged after recovery only, so the limits are opened here
+leakage-before:
+	mkdir -p $(OWN_WORK)/vt
+	VT_DEF=$(PRE_RECOVERY_DEF) VT_SLVT_MAX=100 VT_RVT_MIN=0 $(OWN_OPENROAD) scripts/vt_mix.tcl \
+	    > $(OWN_WORK)/vt/before.log 2>&1; \
+	    status=$$?; sed -n '/^vt_mix: design/,$$p' $(OWN_WORK)/vt/before.log | grep -v '^\['; exit $$status
+
+# Every counted cell swapped to SLVT in memory
+vt-mix-negative:
+	mkdir -p $(OWN_WORK)/vt
+	VT_BREAK=1 VT_DEF=$(FINAL_DEF) $(OWN_OPENROAD) scripts/vt_mix.tcl > $(OWN_WORK)/vt/break.log 2>&1; \
+	    status=$$?; grep '^vt_mix: \(FAIL\|PASS\)' $(OWN_WORK)/vt/break.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# The 63% target holds for the first placement, so the final layout is only
+# reported.
+utilization:
+	mkdir -p $(OWN_WORK)/util
+	UTIL_DEF=$(FLOW_RESULTS)/3_place.def UTIL_NETLIST=$(SYNTH_NETLIST) $(OWN_OPENROAD) scripts/utilization.tcl \
+	    > $(OWN_WORK)/util/place.log 2>&1; \
+	    status=$$?; sed -n '/^utilization: design/,$$p' $(OWN_WORK)/util/place.log | grep -v '^\['; exit $$status
+
+utilization-final:
+	mkdir -p $(OWN_WORK)/util
+	UTIL_DEF=$(FINAL_DEF) UTIL_TARGET=none $(OWN_OPENROAD) scripts/utilization.tcl > $(OWN_WORK)/util/final.log 2>&1; \
+	    status=$$?; sed -n '/^utilization: design/,$$p' $(OWN_WORK)/util/final.log | grep -v '^\['; exit $$status
+
+# Core height halved in memory
+utilization-negative:
+	mkdir -p $(OWN_WORK)/util
+	UTIL_BREAK=1 UTIL_DEF=$(FLOW_RESULTS)/3_place.def $(OWN_OPENROAD) scripts/utilization.tcl \
+	    > $(OWN_WORK)/util/break.log 2>&1; \
+	    status=$$?; grep '^utilization: \(FAIL\|PASS\)' $(OWN_WORK)/util/break.log; exit $$status
