@@ -52,3 +52,13 @@ $(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v $(VIEWS_DIR)/tau.sdc &: $(VIEWS_ODB) $(V
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_layout_views.tcl RUN_LOG_NAME_STEM=views_layout \
 	    VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_layout.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Picture of the final layout for the README
+# ----------------------------------------------------------------------------
+
+# Cells, macros and pins only; the supply and signal wires are left out.
+.PHONY: picture
+picture:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=doc/tau_layout.png LAYOUT_RESOLUTION=0.3 LAYOUT_WIRES=0 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_image.tcl

@@ -19,4 +19,17 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
-save_image -resolution 0.15 $::env(LAYOUT_IMAGE)
+
+# LAYOUT_WIRES = 0 takes the signal wires out as well, so that a small
+# picture of a routed layout still shows its floorplan.
+if {[info exists ::env(LAYOUT_WIRES)] && !$::env(LAYOUT_WIRES)} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+# LAYOUT_RESOLUTION is in um a pixel.
+set resolution 0.15
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_IMAGE)

@@ -1,0 +1,78 @@
+..
+   ============================================================================
+   index.rst
+   Table of the layout runs
+   ============================================================================
+
+==========
+Run table
+==========
+
+Every run of the flow that decided something is listed below, with its record where one was
+written. Setup slack is at SS in the functional mode, hold slack at FF, both from the flow's own
+timing with 5% derates and 20 ps of uncertainty. Overflow is the count of global-route edges over
+their adjusted capacity. Area is the standard cell area after the last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - 1
+     - 7bd757b, LANES = 4 and 3
+     - synthesis
+     - -44 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,963 / 10,072
+     - r01_first_synthesis
+   * - 2
+     - 7bd757b, LANES = 4
+     - placement
+     - -141.3
+     - -17,063.5
+     - -6.2
+     - 7
+     - n/a
+     - 13,950
+     - r02_first_placement
+   * - 3
+     - LANES = 3, stock tree
+     - clock tree
+     - -71
+     - -11,800
+     - +0.8
+     - n/a
+     - n/a
+     - n/a
+     - r03_clock_tree
+   * - 4
+     - LANES = 3, macro clock buffers, ICGx4 gates
+     - GDS
+     - +12.2
+     - 0
+     - +9.2
+     - 1
+     - 0
+     - n/a
+     - r03_clock_tree
+   * - 5
+     - e8f0e36, delay buffer at the tree root
+     - GDS
+     - +36.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 13,171
+     - r03_clock_tree
