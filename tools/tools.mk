@@ -54,7 +54,7 @@ $(SYNTHESIS_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-.PHONY: synth floorplan place place-report place-image cts grt route final final-image
+.PHONY: synth floorplan place place-report place-image cts grt route recover final final-image
 synth: $(SYNTHESIS_NETLIST)
 
 # Each stage writes its database, so a later stage can be rerun alone with
@@ -86,9 +86,28 @@ grt:
 route:
 	$(FLOW_MAKE) do-route
 
-# Final report at each corner, DEF and GDS, from 5_route.odb. The platform
-# has no metal fill rules, so the flow's fill step only copies the database.
-final:
+# Vt recovery on the routed design, from 5_3_fillcell.odb. Its database
+# replaces the copy in 5_route.odb that the final stage reads, and the Vt mix
+# and TT leakage of the layouts before and after go beside its report. The
+# mix before recovery may miss its limits, so that run only has to count.
+RECOVERED_DB = $(FLOW_RESULTS)/5_4_vt_recovery.odb
+VT_MIX       = openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/vt_mix.tcl
+
+recover: $(RECOVERED_DB)
+
+$(RECOVERED_DB): $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/scripts/vt_recovery.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/vt_recovery.tcl RUN_LOG_NAME_STEM=5_4_vt_recovery
+	VT_DEF=$(FLOW_RESULTS)/5_3_fillcell.def $(VT_MIX) > $(FLOW_REPORTS)/5_4_vt_mix_before.rpt 2>&1 \
+	    || grep -q "vt_mix: figure" $(FLOW_REPORTS)/5_4_vt_mix_before.rpt
+	VT_DEF=$(FLOW_RESULTS)/5_4_vt_recovery.def $(VT_MIX) > $(FLOW_REPORTS)/5_4_vt_mix_after.rpt 2>&1 \
+	    || (cat $(FLOW_REPORTS)/5_4_vt_mix_after.rpt; exit 1)
+	grep -h "vt_mix: figure" $(FLOW_REPORTS)/5_4_vt_mix_before.rpt $(FLOW_REPORTS)/5_4_vt_mix_after.rpt
+	cp $(RECOVERED_DB) $(FLOW_RESULTS)/5_route.odb
+
+# Final report at each corner, DEF and GDS, from the recovered 5_route.odb.
+# The platform has no metal fill rules, so the flow's fill step only copies
+# the database.
+final: $(RECOVERED_DB)
 	$(FLOW_MAKE) do-finish do-gds
 
 final-image:
