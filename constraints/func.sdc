@@ -101,16 +101,17 @@ set_output_delay {*}$csr_clock -min 0    $csr_outputs
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 14 run on clk and chain 15 on clk_csr. The scan ports carry no
-# data in this mode, so they get the whole period and keep their hold checks.
+# data in this mode, so the chip side takes only 100 ps of each period, and
+# the ports keep their hold checks.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay  {*}$core_clock -max 0   $core_scan_inputs
+set_input_delay  {*}$core_clock -max 100 $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
-set_output_delay {*}$core_clock -max 0   $core_scan_outputs
+set_output_delay {*}$core_clock -max 100 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0   $core_scan_outputs
-set_input_delay  {*}$csr_clock -max 0   [get_ports {scan_in[15]}]
+set_input_delay  {*}$csr_clock -max 100 [get_ports {scan_in[15]}]
 set_input_delay  {*}$csr_clock -min 0   [get_ports {scan_in[15]}]
-set_output_delay {*}$csr_clock -max 0   [get_ports {scan_out[15]}]
+set_output_delay {*}$csr_clock -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$csr_clock -min 0   [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------

@@ -27,13 +27,13 @@ sdc  = ["constraints/shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
-# The scan ports carry no functional data, so the functional mode gives
-# them no budget.
+# The scan ports carry no functional data, so in the functional mode the
+# chip side takes only 100 ps of each period.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # In shift the tester takes a quarter of the 10 ns period on each side of
 # the chains, and the functional ports keep their functional budgets.
