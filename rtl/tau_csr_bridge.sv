@@ -81,21 +81,26 @@ module tau_csr_bridge (
   assign finish = req_q & ack_sync;
 
   // Request and acknowledge levels
+  // A requester drops csr_req when it sees a csr reset, which this side
+  // learns only two edges later, and may raise its next request at once. The
+  // acknowledge therefore takes the pin itself once the request is done, and
+  // clears while the port register reads low, so an acknowledge for the
+  // dropped request never reaches the next one.
   always_ff @(posedge clk_csr) begin
     if (rst_csr_early) begin
-      req_q   <= 1'b0;
+      req_q <= 1'b0;
+    end else if (launch) begin
+      req_q <= 1'b1;
+    end else if (finish) begin
+      req_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_csr) begin
+    if (rst_csr_early || !csr_req_q) begin
       csr_ack <= 1'b0;
-    end else begin
-      if (launch) begin
-        req_q <= 1'b1;
-      end else if (finish) begin
-        req_q <= 1'b0;
-      end
-      if (finish) begin
-        csr_ack <= 1'b1;
-      end else if (!csr_req_q) begin
-        csr_ack <= 1'b0;
-      end
+    end else if (finish || csr_ack) begin
+      csr_ack <= csr_req;
     end
   end
 
