@@ -18,7 +18,7 @@ mode changes, and for its budgets. Findings R1 to R11 come from the review of th
 S1 to S3 from the review of the corrected plan. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
-of its last run.
+of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +69,9 @@ of its last run.
      - high
      - Every clock gate of a group with a reset is forced open while its domain is in reset.
      - +test=core_reset, a reset in mid-traffic with the sink stalled, res_tvalid low in the first
-       cycle after release. The four-state reset simulation after random scan loads.
-     - +test=core_reset passes. Four-state simulation not run yet.
+       cycle after release. The reset simulation in six runs: four-state, four-state with scan_en
+       high during the reset, and four random starts.
+     - passes, after res_tlast was given a reset
    * - R5
      - A one-cycle csr reset while the core holds its acknowledge lets a read in the first cycle
        after the reset see the old acknowledge and old data. A core reset just after an
@@ -80,12 +81,15 @@ of its last run.
        core side captures address and data once, at the synchronized request edge. After a csr
        reset no request is launched until the synchronized acknowledge reads low, and the core
        side takes one only after it has seen the live level low and then high. The held read data
-       of the core side has no reset.
+       of the core side has no reset. csr_ack follows csr_req once the request is done and falls
+       at the edge that samples csr_req low, so a request dropped at a csr reset is never
+       acknowledged.
      - +test=csr_reset and +test=reset_phase, one-cycle csr resets and short core resets at many
        phases around an acknowledge, each followed by a read in the first cycle after the reset,
        every request run once with the right data. Sign-off crossings check.
-     - +test=csr_reset passes. +test=reset_phase fails (listed as open). Crossings check not run
-       yet.
+     - Both runs pass. The crossings check lists the bridge's request, acknowledge and live
+       synchronizers and its held data as qualified. Its whole run on the final layout is
+       pending.
    * - R6
      - rst_n falls between edges k and k + 1. With only a two-flop synchronizer the readies stay
        high until the logic resets at k + 3, so a beat is accepted on the edge where its register
@@ -95,7 +99,7 @@ of its last run.
        it. The interface document gives the entry and exit latencies.
      - +test=reset_phase, both resets at every cycle phase with the sources always valid, asserting
        no handshake on an edge where the logic behind it is in reset.
-     - fails (listed as open)
+     - passes
    * - R7
      - A serial scaler that reads acc[e] at cycle e of the next frame reads acc[14] and acc[15]
        after the next item's pooling has restarted them, in any user with several segments.
@@ -104,7 +108,7 @@ of its last run.
        accumulator before its next add.
      - +test=extremes, one-item segments and extreme data against the model. Assertion that no
        accumulator restarts before the scaler has read it.
-     - fails (listed as open)
+     - passes
    * - R8
      - The north row of ten macros, the result macro, a 15 um strip and the channels needs 299 um
        with tapped 14 um channels against a 251 um core. Narrower channels leave rows without taps
@@ -122,18 +126,21 @@ of its last run.
        recovery could not keep flops RVT.
      - medium
      - Stages budgeted at about 480 ps and about 16 gate levels.
-     - Run 2, the first placement at SS with RVT scan flops and the 5% derates, worst slack per
-       stage. The Vt mix after recovery follows.
-     - fails (listed as open)
+     - Run 2, the first placement at SS with RVT scan flops and the 5% derates, missed by 141 ps.
+       The retimed RTL routes with +17 ps of setup slack at SS. The last whole sign-off run, on
+       the routed layout before the last bridge change, passed slack in both modes at every
+       corner.
+     - passes
    * - R10
      - Sign-off holds port registers within 34 ps of the mean arrival. A tree with lane flops at 320
        to 345 ps and strip registers at 375 ps meets insertion and skew but fails that check.
      - medium
      - Port-path registers within 25 ps of the mean clk arrival at SS and FF, balanced with the
        lanes as one group.
-     - Clock report of the flow on the routed trial at ``LANES`` = 3: insertion 326 to 368 ps at
-       SS with a spread of 42 ps, port registers within 21 ps of the mean arrival at SS and 13 ps
-       at FF.
+     - The clocks check of the last whole sign-off run (16 of 16 items). The flow's clock report
+       of the routed run on commit 27264b5 gives insertion 339.2 to 377.5 ps at SS with a spread
+       of 38.4 ps, and port registers within -10.9 to +15.2 ps of the mean arrival at SS and
+       -6.0 to +9.5 ps at FF.
      - passes
    * - R11
      - 4 x 16,000 + 6,000 = 70,000 cells against 78,000 placed, and a rule comparing a synthesis
@@ -144,7 +151,8 @@ of its last run.
        1.095 placed to synthesized cells, three lanes come to about 74,000 placed cells and 77,000
        to 80,000 after the tree and hold repair, four lanes to about 99,000, so LANES = 3. The
        lane is about 18,000 cells.
-     - Run 1, the first synthesis at three and four lanes.
+     - Run 1, the first synthesis at three and four lanes. The first routed run has 79,783
+       placed cells at three lanes after hold repair.
      - passes
    * - S1
      - The sink stalls while users of one item run. Up to five tiles are in flight in the lanes
@@ -156,7 +164,7 @@ of its last run.
        out of the macro.
      - +test=stalls, long sink stalls with users of N = 1 and C from 1 to 2 x LANES, every result
        checked. Assertion that the queue never overflows.
-     - +test=stalls passes. Overflow assertion not run yet.
+     - +test=stalls passes. The overflow assertion is not written yet.
    * - S2
      - A core reset forces every clock gate open, including those of the model register sets,
        while their load path carries unknown data. ready stays set through the core reset, so the
@@ -176,7 +184,7 @@ of its last run.
      - The scheduler computes k(i) by the segment rule, and each item carries it to the scaler.
      - +test=extremes and +test=review with empty, equal, decreasing and beyond-length starts
        across tile and user boundaries, and +test=vectors on the generated cases.
-     - +test=review and +test=vectors pass. +test=extremes fails (listed as open).
+     - passes
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths.
@@ -184,11 +192,9 @@ the broadcast and accumulator paths.
 Open items
 ==========
 
-+test=extremes fails on lane arithmetic near the INT32 limits and with large shifts.
-+test=reset_phase failed on a register acknowledge that returned read data 0 across a csr reset.
-The core side of the bridge now keeps its held read data through the reset, and the run has not
-been repeated since. Run 2 placed the four-lane netlist of the first RTL with a worst setup slack
-of -141.3 ps, and seven register groups missed the stage budget. R9 stays open until a recorded
-placement of the present RTL meets it. The other runs of the testbench (workload, stalls, review,
-models, reload, core_reset, csr_reset, tlast and vectors) pass, and the workload run measures
-99.91% of the sustained rate.
+The result queue has no assertion on its count yet, so the overflow check of S1 has not run. The
+crossings check and the other checks of sign-off have not yet run in full on the final layout,
+because the last whole sign-off run was made on the routed layout before the last change to the
+register bridge. Every run of the testbench (workload, stalls, review, models, reload, extremes,
+core_reset, csr_reset, reset_phase, tlast and vectors) passes, and the workload run measures 99.91%
+of the sustained rate.

@@ -302,18 +302,21 @@ The register port is a level handshake on clk_csr:
 #. It then drops csr_req, and the block drops csr_ack.
 #. The next request may start once csr_ack has been seen low.
 
-The requester must raise csr_req only after it has seen csr_ack low. This holds across a csr reset
-too, because csr_ack can stay high, or still rise, up to two clk_csr edges after the reset
-synchronizer has sampled rst_csr_n low (section Latencies). csr_rdata is valid while csr_ack is
-high after a read, and after a write it has no defined value. The port serves one request at a
-time, and it requires clk to run faster than clk_csr.
+The requester must raise csr_req only after it has seen csr_ack low. Once a request is done,
+csr_ack follows csr_req, so it is low after the first clk_csr edge that samples csr_req low. This
+holds across a csr reset too. csr_ack can stay high, or still rise, at the first two clk_csr edges
+of a csr reset (section Latencies), but only while csr_req is still held. A request that the
+requester drops at the reset is therefore never acknowledged, and the next request may be raised
+at the following edge. csr_rdata is valid while csr_ack is high after a read, and after a write it
+has no defined value. The port serves one request at a time, and it requires clk to run faster
+than clk_csr.
 
 csr_ack rises within 12 clk_csr cycles of the first clk_csr edge that samples csr_req high, for
 every register and every request. It falls within 8 clk_csr cycles of the first edge that samples
-csr_req low, and the block drops it one cycle after that edge. The 12 cycles exclude any time the
-core spends in reset, and for a request raised during or just after a csr reset they count from
-exit edge 6 of that reset (section Latencies). No access waits on the computation, the streams or
-the result sink.
+csr_req low, and the block drops it at that edge, within one clk_csr cycle of csr_req falling. The
+12 cycles exclude any time the core spends in reset, and for a request raised during or just after
+a csr reset they count from exit edge 6 of that reset (section Latencies). No access waits on the
+computation, the streams or the result sink.
 
 The latencies measured by the testbench, from csr_req rising to csr_ack rising, are listed below.
 A MODEL_CTRL write takes one more core cycle than a plain access, for its checks, before the load.
@@ -563,7 +566,8 @@ its own edges. The events are listed below.
      - clk_csr
      - 1, 2
      - csr_ack can still rise for a request that the clk half has finished, with the read data of
-       that request.
+       that request, but only while csr_req is held high. An edge that samples csr_req low drops
+       csr_ack, or keeps it low.
    * - rst_csr_n
      - entry
      - clk_csr
@@ -579,7 +583,7 @@ its own edges. The events are listed below.
      - clk
      - 4
      - The clk half of the bridge, the staging register, the ready bits and the sticky errors take
-       their reset value.
+       their reset value. The held read data of the clk half keeps its value.
    * - rst_csr_n
      - exit
      - clk_csr
@@ -656,12 +660,13 @@ The outcome of every case in which requests can meet on one address or resource 
        reset, and a model load that the reset cut short starts again from word 16, with ready[m]
        set only at its end. csr_ack rises after the request is done.
    * - Csr reset during a register access
-     - If the clk half finished the request before the reset reached it, csr_ack may still rise at
-       entry edge 1 or 2 with the read data of that request. Otherwise the request is dropped and
-       never acknowledged, and it has taken effect only if the clk half executed it before the
-       reset reached that half. A dropped commit leaves the weight word either entirely old or
-       entirely new. A csr_req still high after the reset is a new request, launched at exit edge
-       6 at the earliest and run once.
+     - If the clk half finished the request before the reset reached it and csr_req is still held,
+       csr_ack may still rise at entry edge 1 or 2 with the read data of that request. Otherwise
+       the request is dropped and never acknowledged, and it has taken effect only if the clk half
+       executed it before the reset reached that half. A request that the requester drops at the
+       reset is never acknowledged, even when its next request is raised at the edge after. A
+       dropped commit leaves the weight word either entirely old or entirely new. A csr_req still
+       high after the reset is a new request, launched at exit edge 6 at the earliest and run once.
    * - Register access in the first cycle after a reset
      - Served once and normally, after either reset. After a csr reset it is launched at exit
        edge 6 at the earliest.

@@ -899,6 +899,14 @@ request only after it has seen the synchronized live level low and then high, an
 clk_csr half drops any request launched before that. The handshake relies on clk running faster
 than clk_csr, which holds in the functional mode.
 
+csr_ack has its own flop. It is cleared by the early csr reset and whenever csr_req is sampled
+low, and from the edge at which the request finishes it follows the csr_req pin. It therefore
+falls at the clk_csr edge that samples csr_req low. A requester drops csr_req when it sees a csr
+reset, which the clk_csr half learns only two edges later, and may raise its next request at
+once. An acknowledge that arrives in those two edges reaches csr_ack only while csr_req is still
+held, so the requester never takes the acknowledge and read data of a dropped request for the
+next one.
+
 The held read data of the clk half has no reset. A csr reset can reach the clk half while an
 acknowledge is already on its way, and the clk_csr half, still out of reset, then takes the data of
 that request with it.
