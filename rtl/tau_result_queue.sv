@@ -67,6 +67,11 @@ module tau_result_queue (
     end
   end
 
+  // A write into a full queue would overwrite an unread result: the
+  // scheduler's reservation must rule it out.
+  no_overflow : assert property (@(posedge clk) disable iff (rst)
+    !(write_valid && count_q == 7'd64));
+
   // tlast flags beside the macro
   logic flags_clk;
 
