@@ -29,9 +29,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test control
 # ----------------------------------------------------------------------------
 
-# scan_en is held low so that every flop captures its functional data and
-# every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SCAN_EN_FREE, so that its hold repair also sees the
+# scan chain paths, which only the shift mode uses.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # scan_en is held low so that every flop captures its functional data and
+    # every clock gate follows its enable.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

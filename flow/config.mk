@@ -116,6 +116,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
 # slack at the slow corner remain through them and their drivers. The shift
 # mode is checked on the result.
 export VT_RECOVERY_SETUP_MARGIN = 25
+# The functional SDC leaves scan_en free in the flow, so that hold repair
+# also covers the scan chain paths. The run of 79dfa45 held scan_en low and
+# missed shift hold at FF by 1.2 ps.
+export SCAN_EN_FREE             = 1
 export SHIFT_SDC                = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # ----------------------------------------------------------------------------
