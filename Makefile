@@ -14,7 +14,7 @@ include mk/views.mk
 SIGNOFF_CONFIG = signoff/tau.toml
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/tau/base
 
-.PHONY: test bench flow early layout-check routed-check flow-gate scan-shift scan-shift-negative \
+.PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
         ci signoff clean
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Layout, one pass through every stage
@@ -55,6 +55,10 @@ routed-check:
 
 flow-gate:
 	python3 scripts/flow_gate.py $(FLOW_LOGS) --pending signoff/pending
+
+# Insertion, spread and port-register window from the final report's arrivals
+clock-check:
+	python3 scripts/clock_check.py $(FLOW_REPORTS)/6_clock_arrivals.rpt
 
 # Shift through every chain of the final netlist, which equiv writes
 scan-shift:
@@ -87,6 +91,7 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) clock-check
 	$(MAKE) scan-shift
 	$(MAKE) own-checks
 
