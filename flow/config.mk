@@ -116,6 +116,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
 # slack at the slow corner remain through them and their drivers. The shift
 # mode is checked on the result.
 export VT_RECOVERY_SETUP_MARGIN = 25
+# On the die of 63% at placement the routed tree reached its registers and
+# macros 342.7 to 383.4 ps after the pin at SS with a BUFx4 at its root, over
+# the 380 ps limit; without it they come about 25 ps earlier.
+export CLOCK_ROOT_DELAY_CELL    =
+
 # The functional SDC leaves scan_en free in the flow, so that hold repair
 # also covers the scan chain paths. The run of 79dfa45 held scan_en low and
 # missed shift hold at FF by 1.2 ps.

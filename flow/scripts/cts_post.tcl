@@ -44,18 +44,18 @@ proc leaf_nets {root} {
 # Root delay
 # ----------------------------------------------------------------------------
 
-# Once routed, the tree alone reaches its earliest registers about 300 ps
-# after the clock pin at the slow corner, at the floor of the 300 to 380 ps
-# window, and its latest about 340 ps. A BUFx4 between the pin and the
-# tree's root buffer adds about 25 ps, which moves the whole tree towards the
-# middle of the window.
+# A buffer between the clock pin and the tree's root buffer
+# (CLOCK_ROOT_DELAY_CELL) adds about 25 ps to every arrival, to move a tree
+# that starts too early into the 300 to 380 ps window. Empty adds none.
 set dbu [$block getDbUnitsPerMicron]
-set root_inst [[lindex [[$block findNet clk] getITerms] 0] getInst]
-lassign [$root_inst getLocation] root_x root_y
-set root_delay [insert_buffer -net clk -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name clock_root_delay -net_name clock_root \
-    -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]]
-set_dont_touch $root_delay
+if {[info exists ::env(CLOCK_ROOT_DELAY_CELL)] && $::env(CLOCK_ROOT_DELAY_CELL) ne ""} {
+    set root_inst [[lindex [[$block findNet clk] getITerms] 0] getInst]
+    lassign [$root_inst getLocation] root_x root_y
+    set root_delay [insert_buffer -net clk -buffer_cell $::env(CLOCK_ROOT_DELAY_CELL) \
+        -buffer_name clock_root_delay -net_name clock_root \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]]
+    set_dont_touch $root_delay
+}
 
 set ::macro_clock_leaves {}
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
