@@ -76,3 +76,23 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,171
      - r03_clock_tree
+   * - 6
+     - 27264b5, die for 63% at placement
+     - GDS
+     - +17.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - n/a
+     - r04_die_and_recovery
+   * - 7
+     - 79dfa45, with Vt recovery
+     - routing, recovery stopped
+     - +10.3
+     - 0
+     - +1.0 (shift -1.2)
+     - 0
+     - 0
+     - n/a
+     - r04_die_and_recovery
