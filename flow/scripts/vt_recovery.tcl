@@ -136,6 +136,7 @@ foreach inst [$block getInsts] {
 # it, and hold through them is met or no worse than before. Slack only falls as
 # cells slow down, so the first cell under the margin ends the pass.
 set margin $::env(VT_RECOVERY_SETUP_MARGIN)
+set originals [dict create]
 set swapped 0
 set kept_setup 0
 set kept_hold  0
@@ -158,7 +159,34 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
         incr kept_hold
         continue
     }
+    dict set originals [$inst getName] $original
     incr swapped
+}
+
+# Slew after the swaps
+# A swapped cell can drive a long net too slowly for the slew limit, which
+# the slack test above does not see. The drivers of the nets that now
+# violate it get their own Vt back.
+set reverted 0
+if {[sta::max_slew_violation_count] > [lindex $before 4]} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set block [ord::get_db_block]
+    foreach line [split $text \n] {
+        set name [lindex $line 0]
+        if {[string first / $name] < 0} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_name [[$driver getInst] getName]
+            if {[dict exists $originals $driver_name]} {
+                [$driver getInst] swapMaster [dict get $originals $driver_name]
+                dict unset originals $driver_name
+                incr reverted
+                incr swapped -1
+            }
+        }
+    }
 }
 
 set after [timing_summary]
@@ -188,6 +216,7 @@ puts $report [format "%-34s %8d" "Tried above the margin" $tried]
 puts $report [format "%-34s %8d" "Kept for setup" $kept_setup]
 puts $report [format "%-34s %8d" "Kept for hold" $kept_hold]
 puts $report [format "%-34s %8d" "Swapped to RVT" $swapped]
+puts $report [format "%-34s %8d" "Taken back for slew" $reverted]
 puts $report [format "%-34s %8d s" "Run time" [expr {[clock seconds] - $start_time}]]
 puts $report ""
 puts $report [format "%-34s %10s %10s" Check Before After]
