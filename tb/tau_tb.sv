@@ -50,6 +50,7 @@ module tau_tb;
   localparam int STYLE_MAXIMUM = 4;
   localparam int STYLE_WRAP1   = 5;
   localparam int STYLE_WRAP2   = 6;
+  localparam int STYLE_MIDDLE  = 7;
 
   // tlast placements
   localparam int TLAST_RIGHT   = 0;
@@ -679,6 +680,7 @@ module tau_tb;
         STYLE_WRAP1:   word16[32 * j +: 32] = (j % 2 == 0) ? 32'h7fff_ffff - random_next(0) % 32'h8_0000
                                                            : 32'h8000_0000 + random_next(0) % 32'h8_0000;
         STYLE_WRAP2:   word16[32 * j +: 32] = 32'(random_range(0, -16384, 16383));
+        STYLE_MIDDLE:  word16[32 * j +: 32] = 32'h0400_0000 + random_next(0) % 32'h0400_0000;
         default:       word16[32 * j +: 32] = (j % 2 == 0) ? 32'h7fff_ffff - random_next(0) % 32'h1_0000
                                                            : 32'h8000_0000 + random_next(0) % 32'h1_0000;
       endcase
@@ -746,6 +748,14 @@ module tau_tb;
         word17[144 +: 5]  = 5'(random_range(0, 8, 11));
         word17[152 +: 5]  = 5'(random_range(0, 18, 22));
         word17[160 +: 6]  = 6'(random_range(0, 8, 14));
+      end
+      STYLE_MIDDLE: begin
+        word17[64 +: 32]  = 32'(random_range(0, -2048, 2047));
+        word17[128 +: 4]  = 4'(random_range(0, 0, 2));
+        word17[136 +: 4]  = 4'(random_range(0, 5, 8));
+        word17[144 +: 5]  = 5'(random_range(0, 20, 22));
+        word17[152 +: 5]  = 5'(random_range(0, 2, 6));
+        word17[160 +: 6]  = 6'(random_range(0, 8, 12));
       end
       STYLE_LARGE: begin
         word17[64 +: 32]  = 32'(random_range(0, 20000, 40000));

@@ -131,6 +131,13 @@ task automatic test_extremes();
   push_random_user(4, 3, 1, DATA_EXTREME);
   wait_idle(10000, "extremes, INT32 wrap");
 
+  // Hidden sums between 2^26 and 2^28, whose upper bits reach the INT8 range
+  step("hidden sums near 2^27");
+  load_new_model(0, STYLE_MIDDLE);
+  push_random_user(6, 4, 0);
+  push_random_user(5, 3, 0, DATA_SMALL);
+  wait_idle(10000, "extremes, hidden sums near 2^27");
+
   // Accumulator bounds and large shifts
   step("large shifts and the 40-bit bound");
   load_new_model(1, STYLE_LARGE);
