@@ -164,7 +164,8 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        out of the macro.
      - +test=stalls, long sink stalls with users of N = 1 and C from 1 to 2 x LANES, every result
        checked. Assertion that the queue never overflows.
-     - +test=stalls passes. The overflow assertion is not written yet.
+     - +test=stalls passes, and the overflow assertion holds in every run. With the scheduler's
+       fit check forced true in a copy of the RTL, the assertion stops the stalls run.
    * - S2
      - A core reset forces every clock gate open, including those of the model register sets,
        while their load path carries unknown data. ready stays set through the core reset, so the
@@ -192,9 +193,10 @@ the broadcast and accumulator paths.
 Open items
 ==========
 
-The result queue has no assertion on its count yet, so the overflow check of S1 has not run. The
-crossings check and the other checks of sign-off have not yet run in full on the final layout,
-because the last whole sign-off run was made on the routed layout before the last change to the
-register bridge. Every run of the testbench (workload, stalls, review, models, reload, extremes,
-core_reset, csr_reset, reset_phase, tlast and vectors) passes, and the workload run measures 99.91%
-of the sustained rate.
+Every run of the testbench (workload, stalls, review, models, reload, extremes, core_reset,
+csr_reset, reset_phase, tlast and vectors) passes, and the workload run measures 99.91% of the
+sustained rate. The mutant runs leave two survivors within the allowed count. One is a stuck bit of
+a frame-cycle comparison whose result it never changes (next_cycle >= 10 with bit 0 stuck at 0),
+so no test can reach it. The other was bit 26 of the layer-1 sum after the ReLU in lane 0, which
+no user reached with the shifts that expose it; the extremes run now has a model whose biases lie
+between 2^26 and 2^27 with hidden shifts of 20 to 22.

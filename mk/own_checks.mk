@@ -9,7 +9,7 @@ include tools/own_tools.mk
 OWN_WORK          = build/own
 OWN_OPENROAD      = openroad -exit -no_init -threads 4
 FINAL_DEF        ?= $(FLOW_RESULTS)/6_final.def
-PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/6_final.def
+PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/5_3_fillcell.def
 SYNTH_NETLIST    ?= build/flow/synth/tau.v
 
 .PHONY: own-checks own-negative reset-sim vt-mix leakage-before utilization utilization-final \
