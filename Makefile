@@ -80,6 +80,7 @@ ci:
 	$(MAKE) layout-check
 	$(MAKE) routed-check
 	$(MAKE) flow-gate
+	$(MAKE) clock-check
 	$(MAKE) equiv
 
 # ----------------------------------------------------------------------------
