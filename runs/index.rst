@@ -96,3 +96,13 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - n/a
      - r04_die_and_recovery
+   * - 8
+     - fc9c71e, no root delay, slew take-back in recovery
+     - GDS, whole sign-off
+     - +18.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 13,313
+     - r05_final
