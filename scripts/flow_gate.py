@@ -12,8 +12,8 @@ import sys
 
 def read_pending(path):
     keys = set()
-    if not path.exists():
-        return keys
+    if not path.is_file():
+        raise FileNotFoundError(f"{path} is missing; an empty open list holds its header only")
     for line in path.read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
@@ -35,7 +35,11 @@ def main():
     parser.add_argument("--stage", choices=["place", "route"], default="route")
     args = parser.parse_args()
 
-    pending = read_pending(args.pending)
+    try:
+        pending = read_pending(args.pending)
+    except FileNotFoundError as error:
+        print(f"FAIL  {error}")
+        return 1
     failures = []
     notes = []
 

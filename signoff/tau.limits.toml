@@ -74,3 +74,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 95.0
+
+# Outline fixed at RTL freeze: 271.782 x 181.17 um, 1.5 to 1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 49200.0
+max    = 49240.0
