@@ -47,7 +47,7 @@ early:
 
 layout-check:
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS=$(FLOW_CONFIG) \
-	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains_placed.txt \
 	    openroad -exit -no_init scripts/check_layout.tcl
 
 routed-check:

@@ -106,7 +106,8 @@ export SETUP_SLACK_MARGIN = 0
 # Signals stay on M1 to M7, with M1 left to the cells' own pins.
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_post.tcl
 
 # ----------------------------------------------------------------------------
 # Vt recovery

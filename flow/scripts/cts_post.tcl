@@ -168,6 +168,18 @@ foreach entry $::sram_clock_pins {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/hold_classes.tcl
+set hold_report $::env(REPORTS_DIR)/4_hold_classes.rpt
+file delete $hold_report
+report_hold_classes $hold_report "after the tree" $::env(HOLD_SLACK_MARGIN)
+source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+report_hold_classes $hold_report "after the chain reorder" $::env(HOLD_SLACK_MARGIN)
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
@@ -175,6 +187,7 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_hold_classes $hold_report "after repair" $::env(HOLD_SLACK_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Reports

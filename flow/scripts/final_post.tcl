@@ -30,3 +30,9 @@ with_output_to_variable clock_text {
 puts $out $clock_text
 close $out
 report_clock_arrivals $::env(REPORTS_DIR)/6_clock_arrivals.rpt
+
+# Hold slack and buffers by endpoint class
+source $::env(PROJECT_ROOT)/flow/scripts/hold_classes.tcl
+set hold_report $::env(REPORTS_DIR)/6_hold_classes.rpt
+file delete $hold_report
+report_hold_classes $hold_report "routed, extracted" 0
