@@ -13,7 +13,7 @@ PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/5_3_fillcell.def
 SYNTH_NETLIST    ?= build/flow/synth/tau.v
 
 .PHONY: own-checks own-negative reset-sim vt-mix leakage-before utilization utilization-final \
-        reset-sim-negative vt-mix-negative utilization-negative
+        reset-sim-negative vt-mix-negative utilization-negative late-clock-report
 
 own-checks: reset-sim vt-mix leakage-before utilization utilization-final
 
@@ -75,3 +75,21 @@ utilization-negative:
 	UTIL_BREAK=1 UTIL_DEF=$(FLOW_RESULTS)/3_place.def $(OWN_OPENROAD) scripts/utilization.tcl \
 	    > $(OWN_WORK)/util/break.log 2>&1; \
 	    status=$$?; grep '^utilization: \(FAIL\|PASS\)' $(OWN_WORK)/util/break.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The final arrival report again, with one port register's clock behind a
+# delay cell. It goes to its own folder unless LATE_CLOCK_DIR names another,
+# as the fault run does in its copy of the build. The report is removed
+# first, so its presence proves that the run finished.
+LATE_CLOCK_DIR ?= $(OWN_WORK)/late_clock
+
+late-clock-report:
+	mkdir -p $(LATE_CLOCK_DIR)
+	rm -f $(LATE_CLOCK_DIR)/6_clock_arrivals.rpt
+	LATE_CLOCK_DIR=$(abspath $(LATE_CLOCK_DIR)) $(FLOW_MAKE) run LOG_DIR=$(abspath $(LATE_CLOCK_DIR)) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/tests/faults/late_port_register.tcl RUN_LOG_NAME_STEM=late_clock > /dev/null
+	grep -h "^delaying" $(LATE_CLOCK_DIR)/late_clock.log
+	test -s $(LATE_CLOCK_DIR)/6_clock_arrivals.rpt

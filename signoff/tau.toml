@@ -129,3 +129,54 @@ reason = "held stable while the request level is high, and captured once at the 
 scheme = "qualified"
 from   = ["u_control.u_bridge.rdata_q"]
 reason = "held stable while the acknowledge level is high, and captured when the synchronized acknowledge arrives"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Clock arrivals, one port register behind a delay cell in the final layout
+[[fault]]
+name    = "late_port_register"
+build   = "make late-clock-report LATE_CLOCK_DIR=build/flow/reports/asap7/tau/base"
+command = "make clock-check"
+says    = "FAIL  clk port registers at slow"
+needs   = ["build/flow/results/asap7/tau/base/6_final.odb", "build/flow/results/asap7/tau/base/6_final.spef"]
+
+# Layout, a result pin moved to the west edge of the placed design
+[[fault]]
+name    = "result_pin_west"
+build   = "python3 tests/faults/damage_def.py pin-west build/flow/results/asap7/tau/base/3_place.def res_tvalid"
+command = "make layout-check"
+says    = "res_tvalid on W, wanted E"
+needs   = ["build/flow/results/asap7/tau/base/3_place.def", "build/flow/results/asap7/tau/base/scan_chains.txt",
+           "build/flow/results/asap7/tau/base/scan_chains_placed.txt"]
+
+# Vt mix, every second logic cell of the final layout in SLVT
+[[fault]]
+name    = "half_slvt"
+build   = "python3 tests/faults/damage_def.py slvt build/flow/results/asap7/tau/base/6_final.def"
+command = "make vt-mix"
+says    = "vt_mix: FAIL slvt"
+needs   = ["build/flow/results/asap7/tau/base/6_final.def"]
+
+# Four-state reset, res_tlast without reset
+[[fault]]
+name    = "result_last_without_reset"
+patch   = "tests/faults/result_last_without_reset.patch"
+command = "make reset-sim"
+says    = "unknown control output: res_tlast=x"
+
+# Result queue overflow with the fit check stuck true (review S1)
+[[fault]]
+patch = "tests/faults/queue_fit_ignored.patch"
+fails = "bench"
+
+# Model register sets clocked during a core reset (review S2)
+[[fault]]
+patch = "tests/faults/model_sets_open_in_reset.patch"
+fails = "bench"
+
+# Port flops reset together with the logic behind them (review R6)
+[[fault]]
+patch = "tests/faults/ready_reset_with_logic.patch"
+fails = "bench"

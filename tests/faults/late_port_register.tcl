@@ -1,0 +1,61 @@
+# ============================================================================
+# late_port_register.tcl
+# One port register's clock delayed in the final layout
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Final layout with its extracted parasitics
+# ----------------------------------------------------------------------------
+
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# ----------------------------------------------------------------------------
+# Delay cell on the clock pin of one port register
+# ----------------------------------------------------------------------------
+
+set clk_registers [lmap cell [all_registers -clock clk -edge_triggered -cells] {get_full_name $cell}]
+set chosen ""
+foreach name [lsort [port_registers]] {
+    if {$name in $clk_registers} {
+        set chosen $name
+        break
+    }
+}
+if {$chosen == ""} {
+    error "no port register on clk"
+}
+
+set block [ord::get_db_block]
+set register [$block findInst $chosen]
+set clock_pin [$register findITerm CLK]
+set clock_net [$clock_pin getNet]
+puts "delaying the clock of $chosen on [$clock_net getName]"
+
+# The delay cell is placed on the register's own site and its pins stay
+# unrouted, so only their pin loads count.
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set delay_cell [odb::dbInst_create $block $delay_master late_clock_delay]
+set delayed_net [odb::dbNet_create $block late_clock_net]
+$delayed_net setSigType CLOCK
+lassign [$register getLocation] x y
+$delay_cell setLocation $x $y
+$delay_cell setPlacementStatus PLACED
+$clock_pin disconnect
+[$delay_cell findITerm A] connect $clock_net
+[$delay_cell findITerm Y] connect $delayed_net
+$clock_pin connect $delayed_net
+
+# ----------------------------------------------------------------------------
+# Arrival report, as the final stage writes it
+# ----------------------------------------------------------------------------
+
+set report $::env(LATE_CLOCK_DIR)/6_clock_arrivals.rpt
+report_clock_arrivals $report
+puts "wrote $report"
