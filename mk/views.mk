@@ -4,18 +4,22 @@
 # ============================================================================
 
 # Included by the Makefile after tools/tools.mk, which sets FLOW_MAKE and
-# FLOW_RESULTS. VIEWS_SOURCE can point at a copy of the final results.
+# FLOW_RESULTS, and tools/equiv.mk, which lists the slow-corner Liberty
+# files. VIEWS_SOURCE can point at a copy of the final results.
 VIEWS_DIR      ?= $(PROJECT_ROOT)/build/views
 VIEWS_SOURCE   ?= $(FLOW_RESULTS)
 VIEWS_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 VIEWS_CORNERS   = slow typical fast
+VIEWS_MODES     = func shift
 
 VIEWS_ODB     = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 VIEWS_RUN     = $(FLOW_MAKE) run LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB)
 
-VIEWS = $(addprefix $(VIEWS_DIR)/,tau.gds tau.lef tau.v tau.sdc \
-          $(foreach corner,$(VIEWS_CORNERS),tau_$(corner).lib tau_$(corner).spef))
+VIEWS = $(addprefix $(VIEWS_DIR)/,tau.gds tau.lef tau.v \
+          $(foreach mode,$(VIEWS_MODES),tau_$(mode).sdc) \
+          $(foreach corner,$(VIEWS_CORNERS),tau_$(corner).lib tau_$(corner).spef) \
+          tau_vt_before_recovery.rpt tau_vt_after_recovery.rpt)
 
 .PHONY: views
 views: $(VIEWS)
@@ -44,21 +48,145 @@ $(VIEWS_DIR)/tau_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_v
 	    || (tail -20 $(VIEWS_DIR)/logs/views_$*.log; exit 1)
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract and netlist
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v $(VIEWS_DIR)/tau.sdc &: $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
-                                                             $(VIEWS_FUNC_SDC) $(VIEWS_SCRIPTS)/write_layout_views.tcl
-	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_layout_views.tcl RUN_LOG_NAME_STEM=views_layout \
-	    VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \
+$(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_layout_views.tcl
+	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_layout_views.tcl RUN_LOG_NAME_STEM=views_layout > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_layout.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Stand-alone constraints, one session a mode
+# ----------------------------------------------------------------------------
+
+# The port delays are measured against the routed tree at SS, with the slow
+# corner's parasitics.
+$(VIEWS_DIR)/tau_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
+                        $(PROJECT_ROOT)/scripts/views_sdc.tcl
+	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	    VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef > /dev/null \
+	    || (tail -20 $(VIEWS_DIR)/logs/views_sdc_$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Vt mix and leakage at TT, before and after the Vt recovery
+# ----------------------------------------------------------------------------
+
+# The mix before recovery may miss its limits, so that report only has to
+# hold its figures.
+VIEWS_VT_MIX = openroad -exit -no_init -threads 4 $(PROJECT_ROOT)/scripts/vt_mix.tcl
+
+$(VIEWS_DIR)/tau_vt_before_recovery.rpt: $(VIEWS_SOURCE)/5_3_fillcell.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
+	mkdir -p $(VIEWS_DIR)
+	VT_DEF=$< $(VIEWS_VT_MIX) > $@.log 2>&1 || grep -q "vt_mix: figure" $@.log
+	sed -n '/^vt_mix: design/,$$p' $@.log | grep -v '^\[' > $@
+	rm $@.log
+
+$(VIEWS_DIR)/tau_vt_after_recovery.rpt: $(VIEWS_SOURCE)/6_final.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
+	mkdir -p $(VIEWS_DIR)
+	VT_DEF=$< $(VIEWS_VT_MIX) > $@.log 2>&1 || (cat $@.log; exit 1)
+	sed -n '/^vt_mix: design/,$$p' $@.log | grep -v '^\[' > $@
+	rm $@.log
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+
+VIEWS_CHECK     = $(VIEWS_DIR)/check
+VIEWS_FACTS     = $(VIEWS_CHECK)/database.txt
+VIEWS_TECH_LEF  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# The slow corner of every Vt and the SRAM macros, as equivalence reads them
+VIEWS_SLOW_LIBERTY = $(EQUIV_LIBERTY)
+VIEWS_BUFFER_LIB   = $(foreach file,$(EQUIV_LIBERTY),$(if $(findstring _INVBUF_RVT_SS_,$(file)),$(file)))
+
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS)
+
+.PHONY: views-check views-check-abstract views-check-timing views-check-gds views-check-arcs \
+        views-check-negative
+
+views-check: views-check-abstract views-check-timing views-check-gds views-check-arcs
+
+.NOTPARALLEL: views-check views-check-negative
+
+# Outline, pins, grid shapes, clocks and timing of the database itself
+$(VIEWS_FACTS): $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef $(VIEWS_FUNC_SDC) $(PROJECT_ROOT)/scripts/views_database.tcl
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_database.tcl RUN_LOG_NAME_STEM=views_database \
+	    VIEWS_FACTS=$@ VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \
+	    || (tail -20 $(VIEWS_DIR)/logs/views_database.log; exit 1)
+
+# LEF and Liberty in a session of their own
+views-check-abstract: $(VIEWS_FACTS) $(VIEWS)
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
+	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_CHECK)/abstract.log 2>&1; \
+	    status=$$?; sed -n '/^views_abstract:/,$$p' $(VIEWS_CHECK)/abstract.log; exit $$status
+
+# Netlist with the SS parasitics under the delivered functional constraints
+views-check-timing: $(VIEWS_FACTS) $(VIEWS)
+	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_PORTS=$(VIEWS_CHECK)/ports.txt \
+	    sta -exit -threads 4 $(PROJECT_ROOT)/scripts/views_timing.tcl > $(VIEWS_CHECK)/timing.log 2>&1; \
+	    status=$$?; sed -n '/^views_timing:/,$$p' $(VIEWS_CHECK)/timing.log; exit $$status
+
+views-check-gds: $(VIEWS)
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
+	    --layer-map $(VIEWS_LAYER_MAP)
+
+# Port arcs of the SS model against the budgets, beside the netlist's slacks
+views-check-arcs: views-check-timing
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(PROJECT_ROOT)/signoff/tau.limits.toml \
+	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
+	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
+
+# ----------------------------------------------------------------------------
+# Each read-back on a faulty view, which must fail
+# ----------------------------------------------------------------------------
+
+VIEWS_BAD = $(VIEWS_CHECK)/bad
+
+# The faulty views are a LEF without its M8 obstructions (the abstract as it
+# was written before), a slow Liberty view with one input made an output, a
+# functional SDC with the clk period 2 ps short, a GDS with one pin shape
+# moved by 0.1 um, and limits with the history input budget raised to 650 ps.
+views-check-negative: $(VIEWS_FACTS) $(VIEWS)
+	mkdir -p $(VIEWS_BAD)
+	awk '/^  OBS/{obstruction=1} obstruction && /LAYER/{skip=($$2=="M8")} /^ *END/{skip=0} !(obstruction && skip)' \
+	    $(VIEWS_DIR)/tau.lef > $(VIEWS_BAD)/tau.lef
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(VIEWS_BAD)/tau.lef \
+	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/tau_slow.lib \
+	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lef.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lef.log && test $$status -ne 0
+	sed '/pin("hist_tdata\[5\]")/,/direction/s/direction : input/direction : output/' \
+	    $(VIEWS_DIR)/tau_slow.lib > $(VIEWS_BAD)/tau_slow.lib
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LIBERTY=$(VIEWS_BAD)/tau_slow.lib \
+	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lib.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lib.log && test $$status -ne 0
+	sed 's/-period 680 /-period 678 /' $(VIEWS_DIR)/tau_func.sdc > $(VIEWS_BAD)/tau_func.sdc
+	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_CHECK_SDC=$(VIEWS_BAD)/tau_func.sdc \
+	    VIEWS_PORTS=$(VIEWS_BAD)/ports.txt \
+	    sta -exit -threads 4 $(PROJECT_ROOT)/scripts/views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/timing.log && test $$status -ne 0
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
+	    --layer-map $(VIEWS_LAYER_MAP) --write-moved-pin $(VIEWS_BAD)/tau.gds
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_BAD)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
+	    --layer-map $(VIEWS_LAYER_MAP) > $(VIEWS_BAD)/gds.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/gds.log && test $$status -ne 0
+	sed '/name *= *"hist_\*"/,/output_ns/s/input_ns *= *\[0.0, 0.270\]/input_ns  = [0.0, 0.650]/' \
+	    $(PROJECT_ROOT)/signoff/tau.limits.toml > $(VIEWS_BAD)/tau.limits.toml
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/tau.limits.toml \
+	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
+	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs > $(VIEWS_BAD)/arcs.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/arcs.log && test $$status -ne 0
+	@echo "views-check-negative: every read-back failed on its faulty view"
 
 # ----------------------------------------------------------------------------
 # Picture of the final layout for the README
 # ----------------------------------------------------------------------------
 
-# Cells, macros and pins only; the supply and signal wires are left out.
+# Macros, pins and the cells of each unit; the supply and signal wires are left out.
 .PHONY: picture
 picture:
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=doc/tau_layout.png LAYOUT_RESOLUTION=0.3 LAYOUT_WIRES=0 \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_image.tcl
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/tau_layout.png LAYOUT_RESOLUTION=0.3 \
+	    LAYOUT_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 \
+	    $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
