@@ -35,7 +35,28 @@ read_spef $views/tau_$corner.spef
 
 # The constraints are read with the built tree. Their copy has no
 # set_driving_cell, since the model would count the driver into every arc.
+# The flow's SCAN_EN_FREE is dropped, so that scan_en is held low as in the
+# functional mode of sign-off.
+unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 write_timing_model -library_name tau_$corner -cell_name tau $views/tau_$corner.lib
+
+# The model's area is the cell area inside the block. The block takes its
+# whole outline in the chip, so the die area replaces it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
+
+set stream [open $views/tau_$corner.lib]
+set model [read $stream]
+close $stream
+if {![regsub {(cell\s*\(\s*"?tau"?\s*\)\s*\{\s*area\s*:\s*)[0-9.eE+-]+} $model "\\1[format %.4f $die_area]" model]} {
+    puts "write_views: no area of the cell tau in tau_$corner.lib"
+    exit 1
+}
+set stream [open $views/tau_$corner.lib w]
+puts -nonewline $stream $model
+close $stream

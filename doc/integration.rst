@@ -1,0 +1,532 @@
+..
+   ============================================================================
+   integration.rst
+   Integration notes of the tau hard macro
+   ============================================================================
+
+=====================================
+tau integration notes
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+``tau`` is delivered as one flat hard macro in ASAP7, with ten fakeram_256x128 and two
+fakeram7_64x256 SRAM macros inside it. The core clock ``clk`` runs at 680 ps at SS (0.63 V, 100 C)
+and the register port clock ``clk_csr`` at 2.5 ns, asynchronous to it. The function, the ports and
+the register map are given in the tau target attention unit specification and in the tau interface.
+These notes give what the chip needs to place, connect, time and power the block.
+
+Figures marked "run 8" come from the flow and the whole sign-off run on the layout of commit
+8f1cbc5 (record "Run 8: final layout and sign-off run"). Figures marked "views" were measured by
+``make views`` and ``make views-check`` on a copy of that same layout (record "Hand-off views of
+run 8"). Every figure is given in a table, so that it can be renewed after the next layout.
+
+The views are written by ``make views`` from the routed database into ``build/views``. They are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - tau.gds
+     - Routed layout. The SRAM cells are empty, because the kit has no layout of them.
+   * - tau.lef
+     - Abstract: outline, pins, obstructions of M1 to M7 over the whole outline, the M8 straps as
+       obstructions
+   * - tau.v
+     - Final netlist, without taps, fill and decap cells
+   * - tau_slow.lib, tau_typical.lib, tau_fast.lib
+     - Timing views at SS, TT and FF in the functional mode (scan_en low), each written in a session
+       of its own
+   * - tau_slow.spef, tau_typical.spef, tau_fast.spef
+     - Parasitics of the routed nets. The kit's extraction rules hold one model, so the three are
+       extracted alike.
+   * - tau_func.sdc, tau_shift.sdc
+     - Constraints of each mode, with the port delays as numbers from the clock pins
+   * - tau_vt_before_recovery.rpt, tau_vt_after_recovery.rpt
+     - Vt mix and leakage at TT of the routed design before and after the Vt recovery
+
+Outline and pins
+================
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner of the die. The outline and the
+core are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Value
+     - Source
+   * - Die (LEF SIZE), from the origin
+     - 271.782 x 181.17 um
+     - run 8
+   * - Die area (area of the timing views)
+     - 49,238.7 um²
+     - views
+   * - Core, lower left and upper right
+     - (3.24, 2.16) to (268.542, 179.01) um
+     - run 8
+   * - Orientation
+     - R0 as delivered. The pin order below holds for R0.
+     -
+
+Pins
+----
+
+Every signal pin stands on the die edge. West and east pins are 0.084 x 0.024 um shapes on M4,
+south and north pins 0.024 x 0.084 um shapes on M5. The edges, the order of the ports along each
+edge and the pitches are listed below. Positions are pin centres from the die origin, y for the
+west and east edges and x for the south and north edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 8 14 14
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Pitch (um)
+     - First to last (um)
+   * - West
+     - From the north: cand_tvalid, cand_tready, cand_tlast, cand_tdata[0] to [127], hist_tvalid,
+       hist_tready, hist_tlast, hist_tdata[0] to [127], desc_valid, desc_ready, desc_data[0] to [63]
+     - 328
+     - M4
+     - 0.24
+     - y 92.988 to 14.508
+   * - East
+     - From the north: res_tvalid, res_tready, res_tlast, res_tdata[255] down to [0]
+     - 259
+     - M4
+     - 0.288
+     - y 106.62 to 32.316
+   * - South
+     - From the west: rst_n, clk, then clk_csr, rst_csr_n, csr_req, csr_we, csr_ack,
+       csr_addr[0] to [15], csr_wdata[0] to [31], csr_rdata[0] to [31]
+     - 87
+     - M5
+     - 0.96 (rst_n, clk), 0.432 (from clk_csr)
+     - x 114.876 to 193.164
+   * - North
+     - From the west: scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - 33
+     - M5
+     - 0.432
+     - x 254.268 to 268.092
+
+The west order is the gather engine's pin order. The supply pins are on M9 (section Power). All
+pin positions were read from the database and matched against the LEF and the GDS (views).
+
+Clocks
+======
+
+Clock pins
+----------
+
+Both clock pins are on the south edge on M5, clk at x = 115.836 um, west of the weight macro at
+the south centre, and clk_csr at x = 156.876 um, at the west end of the register port. The ``clk``
+tree branches from the centre of the register area below the macro row, 31 um south of the die
+centre. The twelve macro clock pins are driven from that register tree, each through a buffer of
+its own at the foot of its pin channel, so macros and registers are balanced as one group.
+``clk_csr`` has a small tree of its own from its pin, which serves the 91 flops of the register
+port logic at the south centre.
+
+Insertion delay and skew
+------------------------
+
+Insertion is the arrival of the clock from its pin at every flop and macro clock pin. Spread is its
+maximum less its minimum, and the port registers are those that a port reaches or that drive a
+port. The figures are listed below (run 8, final report, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - clk, SS
+     - clk, FF
+     - clk_csr, SS
+     - clk_csr, FF
+   * - Sinks (registers and macros)
+     - 18,526
+     - 18,526
+     - 91
+     - 91
+   * - Insertion, min to max (ps)
+     - 316.4 to 356.4
+     - 173.8 to 193.7
+     - 141.2 to 143.7
+     - 73.8 to 76.0
+   * - Mean arrival at the registers (ps)
+     - 333.7
+     - 183.5
+     - 142.4
+     - 75.0
+   * - Macro clock pins (ps)
+     - 322.7 to 355.1
+     - 183.4 to 192.7
+     -
+     -
+   * - Spread (ps)
+     - 40.0
+     - 19.9
+     - 2.5
+     - 2.2
+   * - Port registers from the mean (ps)
+     - -4.0 to +15.3
+     - -2.5 to +10.3
+     - -1.2 to +1.4
+     - -1.1 to +1.0
+
+The clk insertion lies inside the 300 to 380 ps window and the skew inside the 60 ps limit of the
+specification. Sign-off measured 39.8 ps of clock skew and 17.7 ps of port skew (run 8). The top
+balances its own clk sinks that talk to the block against the block's mean arrival of 333.7 ps at
+SS and 183.5 ps at FF, and its clk_csr sinks against 142.4 ps and 75.0 ps.
+
+Port budgets
+============
+
+The port budgets of the specification count from the mean clock arrival at the registers. The
+delivered SDC gives each budget as a number from the clock pin, the budget plus the arrival of the
+clock at the register nearest the mean (clk: 305.5 ps early and 361.9 ps late at SS, with the
+derates of the constraints; clk_csr: 129.8 ps and 155.0 ps, views). Its delays hold at SS. At FF
+they move down by about the difference of the mean arrivals above, 150.2 ps for clk and 67.4 ps for
+clk_csr. The views were checked at SS only.
+
+The share of a port is what the budget leaves of the period after 20 ps of setup uncertainty, and
+the block uses that share less its slack. The worst setup slack of each interface at SS under the
+project's constraints is listed below (views, timed on the database with the extracted
+parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 14 14 22
+
+   * - Ports
+     - Side
+     - Budget (ps)
+     - Share (ps)
+     - Worst slack (ps)
+     - Used (ps)
+     - Clock
+   * - hist_*
+     - input
+     - 270
+     - 390
+     - 112.4
+     - 277.6
+     - clk
+   * - hist_tready
+     - output
+     - 270
+     - 390
+     - 157.7
+     - 232.3
+     - clk
+   * - cand_*
+     - input
+     - 270
+     - 390
+     - 96.7
+     - 293.3
+     - clk
+   * - cand_tready
+     - output
+     - 270
+     - 390
+     - 139.9
+     - 250.1
+     - clk
+   * - desc_*
+     - input
+     - 300
+     - 360
+     - 114.4
+     - 245.6
+     - clk
+   * - desc_ready
+     - output
+     - 300
+     - 360
+     - 97.7
+     - 262.3
+     - clk
+   * - res_tready
+     - input
+     - 340
+     - 320
+     - 26.3
+     - 293.7
+     - clk
+   * - res_*
+     - output
+     - 340
+     - 320
+     - 92.9
+     - 227.1
+     - clk
+   * - csr_*
+     - input
+     - 1,000
+     - 1,480
+     - 1,315.0
+     - 165.0
+     - clk_csr
+   * - csr_ack, csr_rdata
+     - output
+     - 1,000
+     - 1,480
+     - 1,243.1
+     - 236.9
+     - clk_csr
+   * - scan_in, scan_out
+     - both
+     - 100
+     - 560
+     - 68.6
+     - 491.4
+     - clk (chain 15 on clk_csr)
+
+Every input is registered at its pin and every output comes from a flop at its pin, so no path
+runs from an input port to an output port. Hold at the ports is met with a minimum input delay of
+0 from the mean arrival. The worst hold slack of a port path at FF is 10.7 ps at an input and
+38.3 ps at an output (run 8, final database, extracted). The res_tready input uses the largest part
+of its share, because it feeds the enable of the output stage's clock gate, which the tree clocks
+earlier than the registers behind it.
+
+The delivered SDC reads the output paths up to 22.6 ps worse than sign-off, because sign-off
+credits the clock path that the reference register shares with the output registers. Input paths
+agree within 1 ps (views).
+
+Resets
+======
+
+Each reset pin is asynchronous, active low, and synchronized inside the block by two flops in every
+clock that it resets. The top must keep both clocks running through a reset, because every register
+is reset synchronously after the synchronizer. The reset sequence of each domain, the entry and exit
+latencies in clock edges and the outcome of an access near a reset are given in the tau interface,
+section Resets. What the top must hold is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Top during the reset
+   * - rst_n
+     - Low for at least one clk period, with clk running. The sources restart their users with the
+       core, because the first history and candidate beats after the reset belong to the first
+       descriptor accepted after it. desc_ready, hist_tready, cand_tready and res_tvalid are low
+       from entry edge 3 on.
+   * - rst_csr_n
+     - Low for at least one clk_csr period, so that it is low across a rising edge of both clocks.
+       The requester drops csr_req and waits for csr_ack low, and a request is launched at exit edge
+       6 at the earliest. Software sets the ready bits again, which reloads the model register sets.
+   * - Both pins
+     - The wire from each pin to its first synchronizer stage is bounded to one core period (680 ps)
+       and has no hold check. scan_en is held low in the functional mode.
+
+Register port
+=============
+
+The register port is a level handshake on clk_csr with a 16-bit address and 32-bit data, given in
+full with its register map in the tau interface, sections Register port and Model load. Its budgets
+are 1.0 ns each way against the mean clk_csr arrival. The port serves one request at a time and
+requires clk to run faster than clk_csr, which holds in the functional mode.
+
+Scan
+====
+
+Scan is full, with 16 chains of SDFH scan flops stitched by location. The scan flop has an
+inverting output, so every flop inverts the shifted bit. The chains are listed below (run 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inversions
+     - Ports
+   * - 0, 2 to 4, 6 to 8, 10 to 12, 14
+     - clk
+     - 1,234
+     - 1,234
+     - scan_in[n], scan_out[n]
+   * - 1, 5, 9, 13
+     - clk
+     - 1,235
+     - 1,235
+     - scan_in[n], scan_out[n]
+   * - 15
+     - clk_csr
+     - 91
+     - 91
+     - scan_in[15], scan_out[15]
+
+The chains hold 18,605 flops in all. No chain mixes clocks. In the shift mode scan_en is high, both
+clocks run at 10 ns (100 MHz), and the tester takes 2.5 ns of each period on either side of the
+chains. scan_en is also the test enable of every clock gate, so every gate is open while it is
+high. In the functional mode scan_en must be low, and the scan ports have a budget of 100 ps each
+way.
+
+Power
+=====
+
+Supply pins and straps
+----------------------
+
+The block grid runs from the M1 and M2 rails to M7. The chip grid's M8 and M9 straps are drawn over
+the block, and the chip grid must continue them with the same widths and pitches. The VDD and VSS
+pins are the M9 straps. The M8 straps are obstructions in the LEF and join the M9 straps through
+V8. The straps are listed below (run 8, read from the database and the LEF by views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 12 24 24
+
+   * - Layer
+     - Net
+     - Count
+     - Width (um)
+     - Pitch (um)
+     - First centre (um)
+     - Extent (um)
+   * - M9
+     - VSS
+     - 13
+     - 1.6
+     - 21.6
+     - x = 7.24
+     - y 2.151 to 179.76
+   * - M9
+     - VDD
+     - 12
+     - 1.6
+     - 21.6
+     - x = 10.44
+     - y 2.151 to 179.019
+   * - M8
+     - VSS
+     - 9
+     - 1.6
+     - 21.6
+     - y = 6.16
+     - x 3.968 to 267.24
+   * - M8
+     - VDD
+     - 8
+     - 1.6
+     - 21.6
+     - y = 9.36
+     - x 4.64 to 264.384
+
+Each strap pair is VSS then VDD, 1.6 um apart, starting 4.0 um from the core origin. The M9 pins
+are vertical and the M8 straps horizontal. The block connects to the chip only through the M9
+pins.
+
+Static IR drop and current
+--------------------------
+
+The static drop was analysed at TT with the power of the workload run on the final netlist, plus
+4 mW for each 256x128 macro and 3 mW for each 64x256 macro, every macro counted active (46 mW).
+Each supply net was fed at its M9 pins only. The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Figure
+     - Value
+     - Source
+   * - Limit per rail, from the chip's supply to the cells
+     - 2% (14 mV at 0.7 V)
+     -
+   * - Drop inside the block, M9 pins to the cells
+     - 1.29% (9.0 mV)
+     - run 8
+   * - Left for the chip grid up to the M9 pins
+     - 0.71% (5.0 mV)
+     - run 8
+   * - Power in the workload run
+     - 155.8 mW
+     - run 8
+   * - Supply current at 0.7 V
+     - about 223 mA
+     - run 8, derived
+
+The drops of the two levels add, so the chip grid must deliver the block's current to its M9 pins
+with at most 0.71% of drop per rail. The block's figure is an estimate, because the macro power and
+current rest on the abstract macro views.
+
+Halos, keep-outs and layers
+===========================
+
+Inside the block, every macro has a halo of 1.08 um without standard-cell rows, and the facing
+macros of the north row keep pin channels of at least 14 um. The outline between die and core
+(3.24 um in x, 2.16 um in y) holds no cells. The block needs no halo of its own in the chip, and
+the chip's placement and routing rules at a macro edge apply.
+
+The LEF obstructs M1 to M7 over the whole outline, so no layer below M8 is free over the block. M8
+carries the block's straps, which are obstructions, and M9 its supply pins. The LEF leaves M8 and
+M9 open between the straps, where the chip grid continues. No chip wire over the block was part of
+its extraction or timing, so the block's views assume none.
+
+Estimates
+=========
+
+The SRAM macros have abstract, typical-only views, derated by 10% both ways. The figures that rest
+on them are estimates:
+
+* setup and hold of every path into or out of a macro, and the minimum period of the timing views
+  (661.4 ps for clk at SS), which such a path can set;
+* the clock arrival at the macro clock pins and therefore the spread of clk;
+* the leakage of the macros, the power and the static IR drop.
+
+No port path passes through a macro, so the port budgets, the port arcs of the timing views and
+the port register windows are not estimates.
+
+Vt mix and leakage
+==================
+
+The Vt recovery swaps cells of the routed design towards RVT by slack. The mix and the leakage at TT
+(0.7 V, 25 C) of the same routed design before and after the recovery are listed below (views,
+equal to run 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Before recovery
+     - After recovery
+   * - RVT cells
+     - 68,261 (83.1%)
+     - 78,052 (95.0%)
+   * - LVT cells
+     - 8,859 (10.8%)
+     - 2,099 (2.6%)
+   * - SLVT cells
+     - 5,052 (6.1%)
+     - 2,021 (2.5%)
+   * - Standard cell leakage
+     - 108.71 uW
+     - 54.63 uW
+   * - Macro leakage (estimate)
+     - 1,546.8 uW
+     - 1,546.8 uW
+
+The limits are at most 25% SLVT and at least 35% RVT, counted over the 82,172 placed cells without
+taps, fill and macros.
