@@ -45,10 +45,12 @@ The main figures are listed below.
      - 1 to 1,024 items, 1 to 256 candidates, 1 to 4 segments
    * - Macros
      - ten fakeram_256x128, two fakeram7_64x256
-   * - Placed cells (estimate)
-     - 77,000 to 80,000 at ``LANES`` = 3
-   * - Core (estimate)
-     - 259 x 173 um
+   * - Placed cells
+     - PLACED_CELLS after hold repair and Vt recovery, without taps and fill (run RUN_ID)
+   * - Die
+     - 271.782 x 181.17 um
+   * - Core
+     - 265.302 x 176.85 um, from (3.24, 2.16) um
 
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the
@@ -710,9 +712,9 @@ Die size
 --------
 
 The die is a rectangle 1.5 wide to 1 high at 63% utilization of the first placement, fixed at RTL
-freeze. The derivation is listed below. The cell area is the plan's estimate of 78,000 placed
-cells, a fifth of them SDFH flops at 0.36 um² and the rest about 0.087 um² on average. The area of
-the first synthesis replaces it.
+freeze. The plan sized the core from an estimate of 11,000 um² of standard cells (259 x 173 um).
+The first placement at ``LANES`` = 3 (run 5) held 12,213 um² of standard cells after the scan
+swap and placement repair, and the core was derived from that area as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -720,20 +722,26 @@ the first synthesis replaces it.
 
    * - Item
      - Value
-   * - Standard cells (estimate)
-     - 11,000 um²
+   * - Standard cells at the first placement (run 5)
+     - 12,213 um²
+   * - Tap cells
+     - 186 um²
    * - Ten fakeram_256x128 at 1,404.5 um²
      - 14,044.8 um²
    * - Two fakeram7_64x256 at 1,556.1 um²
      - 3,112.2 um²
    * - Total
-     - 28,157 um²
+     - 29,556 um²
    * - Core at 63% utilization
-     - 44,694 um²
-   * - Width, sqrt(1.5 x 44,694)
-     - 258.9 um
-   * - Height, width / 1.5
-     - 172.6 um
+     - 46,915 um²
+   * - Width and height at 1.5 to 1
+     - 265.3 x 176.8 um
+   * - Core, 4,913 sites of 0.054 um by 655 rows of 0.27 um
+     - 265.302 x 176.85 um, 3.24 um and 2.16 um inside the die
+   * - Die
+     - 271.782 x 181.17 um (49,238.7 um²)
+
+The first placement on this core measured 63.3% (run 6), and the outline has not changed since.
 
 Data enters on the west, is stored along the north, is computed in the middle and leaves on the
 east.
@@ -915,7 +923,10 @@ Scan and clock gating
 =====================
 
 Scan is full. Flops are swapped for SDFH scan flops after the floorplan and stitched by location
-after the first global placement into 16 chains. Chains 0 to 14 hold the clk flops and chain 15
+after the first global placement into 16 chains. Once the clock tree is built, each chain keeps its
+flops and its ends and is run again leaf by leaf of the tree, from the latest arrival to the
+earliest, so that a chain hop never goes from an early leaf to a late one and needs no hold
+buffer for skew. Chains 0 to 14 hold the clk flops and chain 15
 the clk_csr flops, so no chain mixes clocks. No chain ends on the first stage of a synchronizer,
 because that flop would then drive a scan output port in functional mode. With the 16,591
 registers of the first synthesis at ``LANES`` = 3, chains 0 to 14 hold about 1,100 flops each, and
