@@ -87,11 +87,14 @@ ci:
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS can add --release or --record.
+SIGNOFF_ARGS ?= -j 6
+
 signoff:
 	rm -rf build/flow build/eq
 	$(MAKE) flow
 	$(MAKE) equiv
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) clock-check
 	$(MAKE) scan-shift
 	$(MAKE) own-checks
