@@ -15,7 +15,7 @@ SIGNOFF_CONFIG = signoff/tau.toml
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/tau/base
 
 .PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
-        ci signoff clean
+        path-report ci signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -68,6 +68,20 @@ scan-shift:
 scan-shift-negative:
 	tclsh tests/scan/scan_shift.tcl -netlist $(EQUIV_DIR)/layout.v -chains $(FLOW_RESULTS)/scan_chains.txt \
 	    -models "$(wildcard sim/macros/*.sv)" -work build/scan/cut -cut
+
+# Worst paths and register groups of the routed layout, in both modes, and
+# in func on the layout before Vt recovery with the same wires
+PATH_REPORT = $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_groups.tcl GROUPS_SPEF=6_final.spef
+
+path-report:
+	$(PATH_REPORT) RUN_LOG_NAME_STEM=6_groups_func GROUPS_DB=6_final.odb GROUPS_MODE=func \
+	    GROUPS_REPORT=$(FLOW_REPORTS)/6_groups_func.rpt > /dev/null
+	$(PATH_REPORT) RUN_LOG_NAME_STEM=6_groups_shift GROUPS_DB=6_final.odb GROUPS_MODE=shift \
+	    GROUPS_REPORT=$(FLOW_REPORTS)/6_groups_shift.rpt > /dev/null
+	$(PATH_REPORT) RUN_LOG_NAME_STEM=5_groups_func GROUPS_DB=5_3_fillcell.odb GROUPS_MODE=func \
+	    GROUPS_REPORT=$(FLOW_REPORTS)/5_groups_func.rpt > /dev/null
+	grep -h "^== .* worst slack" $(FLOW_REPORTS)/6_groups_func.rpt $(FLOW_REPORTS)/6_groups_shift.rpt \
+	    $(FLOW_REPORTS)/5_groups_func.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

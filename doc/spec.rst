@@ -46,7 +46,7 @@ The main figures are listed below.
    * - Macros
      - ten fakeram_256x128, two fakeram7_64x256
    * - Placed cells
-     - PLACED_CELLS after hold repair and Vt recovery, without taps and fill (run RUN_ID)
+     - 79,676 after hold repair and Vt recovery, without taps and fill (run 13)
    * - Die
      - 271.782 x 181.17 um
    * - Core
@@ -704,7 +704,8 @@ figures are listed below. The cell counts include the 12 macros.
      - 10,071.6
      - about 74,000 before the tree, 77,000 to 80,000 after it and hold repair (estimate)
 
-Three lanes come nearest to the planned 78,000 placed cells. The lane comes to about 18,000
+Three lanes come nearest to the planned 78,000 placed cells. The final layout (run 13) holds 79,676
+placed cells, 6,792 of them hold buffers. The lane comes to about 18,000
 cells against the 16,000 of the plan, which accounts for most of the difference between the plan
 and four lanes.
 

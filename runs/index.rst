@@ -106,3 +106,53 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,313
      - r05_final
+   * - 9
+     - fc9c71e, hold repaired after global route only (trial)
+     - GDS
+     - +12.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 13,356
+     - r06_hold_repair
+   * - 10
+     - fc9c71e, as 9 with chains reordered and delay cells (trial)
+     - routing, recovery stopped
+     - +0.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,992
+     - r06_hold_repair
+   * - 11
+     - fc9c71e, as 9 with chains reordered (trial)
+     - routing, recovery stopped
+     - +16.9
+     - 0
+     - -2.2
+     - 0
+     - 0
+     - 12,999
+     - r06_hold_repair
+   * - 12
+     - fc9c71e, as 11 with a hold margin of 15 ps (trial)
+     - GDS
+     - +12.6
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 13,220
+     - r06_hold_repair
+   * - 13
+     - 776d603, chains reordered, repair after the tree and global route
+     - GDS, whole sign-off from a clean checkout
+     - +24.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,316
+     - r06_hold_repair, r08_signoff
