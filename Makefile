@@ -101,7 +101,10 @@ ci:
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_ARGS can add --release or --record.
+# SIGNOFF_ARGS can add --release or --record. After the sign-off run come the
+# project's own checks: clock windows, scan shift, reset simulation, Vt mix and
+# leakage, utilization, the layout check, the routed-database check and the
+# flow's results against the open list.
 SIGNOFF_ARGS ?= -j 6
 
 signoff:
@@ -112,6 +115,9 @@ signoff:
 	$(MAKE) clock-check
 	$(MAKE) scan-shift
 	$(MAKE) own-checks
+	$(MAKE) layout-check
+	$(MAKE) routed-check
+	$(MAKE) flow-gate
 
 # ----------------------------------------------------------------------------
 # Clean

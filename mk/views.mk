@@ -104,9 +104,9 @@ VIEWS_BUFFER_LIB   = $(foreach file,$(EQUIV_LIBERTY),$(if $(findstring _INVBUF_R
 VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS)
 
 .PHONY: views-check views-check-abstract views-check-timing views-check-gds views-check-arcs \
-        views-check-negative
+        views-check-corners views-check-negative
 
-views-check: views-check-abstract views-check-timing views-check-gds views-check-arcs
+views-check: views-check-abstract views-check-timing views-check-gds views-check-arcs views-check-corners
 
 .NOTPARALLEL: views-check views-check-negative
 
@@ -139,6 +139,13 @@ views-check-arcs: views-check-timing
 	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
 	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
 
+# Clock-to-output and hold arcs of the three timing views, which must each
+# hold the delays of their own corner
+VIEWS_CORNER_ARGS = $(foreach corner,$(VIEWS_CORNERS),--$(corner) $(VIEWS_DIR)/tau_$(corner).lib)
+
+views-check-corners: $(VIEWS)
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py $(VIEWS_CORNER_ARGS)
+
 # ----------------------------------------------------------------------------
 # Each read-back on a faulty view, which must fail
 # ----------------------------------------------------------------------------
@@ -148,7 +155,8 @@ VIEWS_BAD = $(VIEWS_CHECK)/bad
 # The faulty views are a LEF without its M8 obstructions (the abstract as it
 # was written before), a slow Liberty view with one input made an output, a
 # functional SDC with the clk period 2 ps short, a GDS with one pin shape
-# moved by 0.1 um, and limits with the history input budget raised to 650 ps.
+# moved by 0.1 um, limits with the history input budget raised to 650 ps, and
+# a fast view that holds the slow corner's delays.
 views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	mkdir -p $(VIEWS_BAD)
 	awk '/^  OBS/{obstruction=1} obstruction && /LAYER/{skip=($$2=="M8")} /^ *END/{skip=0} !(obstruction && skip)' \
@@ -178,6 +186,10 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
 	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs > $(VIEWS_BAD)/arcs.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/arcs.log && test $$status -ne 0
+	sed 's/tau_slow/tau_fast/' $(VIEWS_DIR)/tau_slow.lib > $(VIEWS_BAD)/tau_fast.lib
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py --slow $(VIEWS_DIR)/tau_slow.lib \
+	    --typical $(VIEWS_DIR)/tau_typical.lib --fast $(VIEWS_BAD)/tau_fast.lib > $(VIEWS_BAD)/corners.log 2>&1; \
+	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/corners.log && test $$status -ne 0
 	@echo "views-check-negative: every read-back failed on its faulty view"
 
 # ----------------------------------------------------------------------------
