@@ -148,11 +148,21 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - r06_hold_repair
    * - 13
      - 776d603, chains reordered, repair after the tree and global route
-     - GDS, whole sign-off from a clean checkout
+     - GDS, from a clean checkout; its sign-off run was cut off when the machine restarted
      - +24.2
      - 0
      - +9.0
      - 0
      - 0
      - 13,316
-     - r06_hold_repair, r08_signoff
+     - r06_hold_repair
+   * - 14
+     - f14d0dd, the flow of run 13
+     - whole sign-off from a clean checkout (``make signoff``), SIGNOFF PASS, record renewed
+     - +24.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,316
+     - r08_signoff, r07_views
