@@ -14,8 +14,9 @@ Findings
 ========
 
 The plan was worked through with concrete cases for ordinary operation, for limits, errors and
-mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan, and
-S1 to S3 from the review of the corrected plan. Each finding below gives the failing case, its
+mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
+S1 to S3 from the review of the corrected plan, and T1 to T4 from the review of the final layout of
+commit 2398b8e and its records. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
 of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
@@ -185,6 +186,47 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - The scheduler computes k(i) by the segment rule, and each item carries it to the scaler.
      - +test=extremes and +test=review with empty, equal, decreasing and beyond-length starts
        across tile and user boundaries, and +test=vectors on the generated cases.
+     - passes
+
+   * - T1
+     - Hold repair of the final layout inserts over 9,000 buffers (9,201 in run 8). The chains were
+       stitched by location before the tree, so a chain crossed between clock leaves every few
+       flops, and 1,231 of the 1,269 chain endpoints under the hold margin were such hops.
+     - medium
+     - After the tree each chain keeps its flops and its ends and runs leaf by leaf, latest arrival
+       first. The flow reports hold slack and hold buffers by endpoint class (SRAM inputs, chain
+       paths, port inputs, port outputs, other) after the tree, the reorder, each repair and on the
+       routed database. The 10 ps hold margin was tried against a single repair after global
+       routing and kept.
+     - Runs 9 to 13 (record of the hold repair). The scan shift through all 16 chains of the final
+       netlist, and the layout check on the stitch order of the placement.
+     - 6,792 hold buffers in run 13, setup and hold met
+   * - T2
+     - The open list signoff/pending was missing, and the flow gate read a missing list as empty,
+       so a check that could not run passed.
+     - low
+     - The empty list is committed with its header, and the flow gate fails when the list is
+       missing.
+     - The flow gate run on a missing list, which failed (exit 1), and on the committed list in CI.
+     - passes
+   * - T3
+     - Of the project's own checks only the scan shift had been seen to fail on a bad input, and
+       hazards S1, S2 and R6 had no planted fault.
+     - medium
+     - Seven planted faults in the sign-off configuration: a port register moved out of its clock
+       window, a result pin moved to the west edge, half of the cells made SLVT, the result
+       last flag without its reset, the scheduler's fit check ignored (S1), the model register
+       gates forced open in reset (S2) and a port ready that is set on the reset edge (R6).
+     - The faults check of the sign-off run, which passes only when each planted fault is caught.
+     - passes, 7 of 7 caught
+   * - T4
+     - The abstract dropped every obstruction above M7, so the chip router could collide with the
+       block's own M8 straps, and the views were written with scan_en free.
+     - medium
+     - Every supply shape on M8 and M9 is in the LEF as a supply pin or an obstruction, and the
+       views are written one corner a session with scan_en held low.
+     - The read-back of the views, and its run on faulty views (an abstract without its M8
+       obstructions, a fast view with the slow corner's delays), each of which fails.
      - passes
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of

@@ -19,10 +19,10 @@ and the register port clock ``clk_csr`` at 2.5 ns, asynchronous to it. The funct
 the register map are given in the tau target attention unit specification and in the tau interface.
 These notes give what the chip needs to place, connect, time and power the block.
 
-Figures marked "run 8" come from the flow and the whole sign-off run on the layout of commit
-8f1cbc5 (record "Run 8: final layout and sign-off run"). Figures marked "views" were measured by
-``make views`` and ``make views-check`` on a copy of that same layout (record "Hand-off views of
-run 8"). Every figure is given in a table, so that it can be renewed after the next layout.
+Figures marked "run 14" come from the flow and the whole sign-off run of commit f14d0dd from a
+clean checkout (record "Run 14: sign-off from a clean checkout"). Figures marked "views" were
+measured by ``make views`` and ``make views-check`` on that layout (record "Hand-off views"). The
+release run rebuilds the same layout, and its record says whether every figure came out equal.
 
 The views are written by ``make views`` from the routed database into ``build/views``. They are
 listed below.
@@ -69,13 +69,13 @@ core are listed below.
      - Source
    * - Die (LEF SIZE), from the origin
      - 271.782 x 181.17 um
-     - run 8
+     - run 14
    * - Die area (area of the timing views)
      - 49,238.7 um²
      - views
    * - Core, lower left and upper right
      - (3.24, 2.16) to (268.542, 179.01) um
-     - run 8
+     - run 14
    * - Orientation
      - R0 as delivered. The pin order below holds for R0.
      -
@@ -147,7 +147,7 @@ Insertion delay and skew
 
 Insertion is the arrival of the clock from its pin at every flop and macro clock pin. Spread is its
 maximum less its minimum, and the port registers are those that a port reaches or that drive a
-port. The figures are listed below (run 8, final report, extracted parasitics).
+port. The figures are listed below (run 14, final report, extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -164,45 +164,47 @@ port. The figures are listed below (run 8, final report, extracted parasitics).
      - 91
      - 91
    * - Insertion, min to max (ps)
-     - 316.4 to 356.4
-     - 173.8 to 193.7
-     - 141.2 to 143.7
-     - 73.8 to 76.0
+     - 315.8 to 357.6
+     - 174.3 to 194.8
+     - 143.3 to 145.7
+     - 75.0 to 77.1
    * - Mean arrival at the registers (ps)
-     - 333.7
-     - 183.5
-     - 142.4
-     - 75.0
+     - 334.8
+     - 184.2
+     - 144.3
+     - 76.0
    * - Macro clock pins (ps)
-     - 322.7 to 355.1
-     - 183.4 to 192.7
+     - 323.1 to 357.6
+     - 183.4 to 193.0
      -
      -
    * - Spread (ps)
-     - 40.0
-     - 19.9
-     - 2.5
+     - 41.8
+     - 20.5
+     - 2.4
      - 2.2
    * - Port registers from the mean (ps)
-     - -4.0 to +15.3
-     - -2.5 to +10.3
-     - -1.2 to +1.4
-     - -1.1 to +1.0
+     - -3.3 to +15.5
+     - -2.1 to +10.5
+     - -1.0 to +1.5
+     - -1.0 to +1.2
 
 The clk insertion lies inside the 300 to 380 ps window and the skew inside the 60 ps limit of the
-specification. Sign-off measured 39.8 ps of clock skew and 17.7 ps of port skew (run 8). The top
-balances its own clk sinks that talk to the block against the block's mean arrival of 333.7 ps at
-SS and 183.5 ps at FF, and its clk_csr sinks against 142.4 ps and 75.0 ps.
+specification. Sign-off measured 41.8 ps of clock skew and 17.7 ps of port skew, and a mean clk
+arrival of 335.9 ps at SS and 185.3 ps at FF with its own extraction (run 14). The top balances
+its own clk sinks that talk to the block against the block's mean arrival of 334.8 ps at SS and
+184.2 ps at FF, and its clk_csr sinks against 144.3 ps and 76.0 ps.
 
 Port budgets
 ============
 
 The port budgets of the specification count from the mean clock arrival at the registers. The
 delivered SDC gives each budget as a number from the clock pin, the budget plus the arrival of the
-clock at the register nearest the mean (clk: 305.5 ps early and 361.9 ps late at SS, with the
-derates of the constraints; clk_csr: 129.8 ps and 155.0 ps, views). Its delays hold at SS. At FF
-they move down by about the difference of the mean arrivals above, 150.2 ps for clk and 67.4 ps for
-clk_csr. The views were checked at SS only.
+clock at the register nearest the mean (clk: 306.5 ps early and 363.2 ps late at SS, with the
+derates of the constraints; clk_csr: 131.6 ps and 157.0 ps, views). Its delays hold at SS. At FF
+they move down by about the difference of the mean arrivals above, 150.6 ps for clk and 68.3 ps for
+clk_csr. The delivered SDC and the netlist were timed at SS only; the three timing views were
+compared arc by arc, and each holds the delays of its own corner (views).
 
 The share of a port is what the budget leaves of the period after 20 ps of setup uncertainty, and
 the block uses that share less its slack. The worst setup slack of each interface at SS under the
@@ -224,88 +226,89 @@ parasitics).
      - input
      - 270
      - 390
-     - 112.4
-     - 277.6
+     - 120.0
+     - 270.0
      - clk
    * - hist_tready
      - output
      - 270
      - 390
-     - 157.7
-     - 232.3
+     - 146.1
+     - 243.9
      - clk
    * - cand_*
      - input
      - 270
      - 390
-     - 96.7
-     - 293.3
+     - 92.8
+     - 297.2
      - clk
    * - cand_tready
      - output
      - 270
      - 390
-     - 139.9
-     - 250.1
+     - 130.4
+     - 259.6
      - clk
    * - desc_*
      - input
      - 300
      - 360
-     - 114.4
-     - 245.6
+     - 113.7
+     - 246.3
      - clk
    * - desc_ready
      - output
      - 300
      - 360
-     - 97.7
-     - 262.3
+     - 93.7
+     - 266.3
      - clk
    * - res_tready
      - input
      - 340
      - 320
-     - 26.3
-     - 293.7
+     - 27.8
+     - 292.2
      - clk
    * - res_*
      - output
      - 340
      - 320
-     - 92.9
-     - 227.1
+     - 74.7
+     - 245.3
      - clk
    * - csr_*
      - input
      - 1,000
      - 1,480
-     - 1,315.0
-     - 165.0
+     - 1,306.0
+     - 174.0
      - clk_csr
    * - csr_ack, csr_rdata
      - output
      - 1,000
      - 1,480
-     - 1,243.1
-     - 236.9
+     - 1,211.8
+     - 268.2
      - clk_csr
    * - scan_in, scan_out
      - both
      - 100
      - 560
-     - 68.6
-     - 491.4
+     - 56.6
+     - 503.4
      - clk (chain 15 on clk_csr)
 
 Every input is registered at its pin and every output comes from a flop at its pin, so no path
 runs from an input port to an output port. Hold at the ports is met with a minimum input delay of
-0 from the mean arrival. The worst hold slack of a port path at FF is 10.7 ps at an input and
-38.3 ps at an output (run 8, final database, extracted). The res_tready input uses the largest part
+0 from the mean arrival. The worst hold slack of a port path at FF is 9.0 ps at an input and
+37.9 ps at an output (run 14, final database, extracted). The res_tready input uses the largest part
 of its share, because it feeds the enable of the output stage's clock gate, which the tree clocks
 earlier than the registers behind it.
 
-The delivered SDC reads the output paths up to 22.6 ps worse than sign-off, because sign-off
+The delivered SDC reads the output paths up to 22.7 ps worse in setup than the project's
+constraints do (36.4 ps in hold, at the scan outputs), because sign-off
 credits the clock path that the reference register shares with the output registers. Input paths
 agree within 1 ps (views).
 
@@ -348,8 +351,11 @@ requires clk to run faster than clk_csr, which holds in the functional mode.
 Scan
 ====
 
-Scan is full, with 16 chains of SDFH scan flops stitched by location. The scan flop has an
-inverting output, so every flop inverts the shifted bit. The chains are listed below (run 8).
+Scan is full, with 16 chains of SDFH scan flops. The chains are stitched by location after the
+first global placement, and once the clock tree is built each chain is run again leaf by leaf of
+the tree, from the latest arrival to the earliest, with its flops and its ends kept. The scan flop
+has an inverting output, so every flop inverts the shifted bit. The chains are listed below
+(run 14).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +397,7 @@ Supply pins and straps
 The block grid runs from the M1 and M2 rails to M7. The chip grid's M8 and M9 straps are drawn over
 the block, and the chip grid must continue them with the same widths and pitches. The VDD and VSS
 pins are the M9 straps. The M8 straps are obstructions in the LEF and join the M9 straps through
-V8. The straps are listed below (run 8, read from the database and the LEF by views).
+V8. The straps are listed below (run 14, read from the database and the LEF by views).
 
 .. list-table::
    :header-rows: 1
@@ -455,20 +461,20 @@ Each supply net was fed at its M9 pins only. The figures are listed below.
      - 2% (14 mV at 0.7 V)
      -
    * - Drop inside the block, M9 pins to the cells
-     - 1.29% (9.0 mV)
-     - run 8
+     - 1.30% (9.1 mV)
+     - run 14
    * - Left for the chip grid up to the M9 pins
-     - 0.71% (5.0 mV)
-     - run 8
+     - 0.70% (4.9 mV)
+     - run 14
    * - Power in the workload run
-     - 155.8 mW
-     - run 8
+     - 155.9 mW
+     - run 14
    * - Supply current at 0.7 V
      - about 223 mA
-     - run 8, derived
+     - run 14, derived
 
 The drops of the two levels add, so the chip grid must deliver the block's current to its M9 pins
-with at most 0.71% of drop per rail. The block's figure is an estimate, because the macro power and
+with at most 0.70% of drop per rail. The block's figure is an estimate, because the macro power and
 current rest on the abstract macro views.
 
 Halos, keep-outs and layers
@@ -491,7 +497,7 @@ The SRAM macros have abstract, typical-only views, derated by 10% both ways. The
 on them are estimates:
 
 * setup and hold of every path into or out of a macro, and the minimum period of the timing views
-  (661.4 ps for clk at SS), which such a path can set;
+  (655.8 ps for clk at SS), which such a path can set;
 * the clock arrival at the macro clock pins and therefore the spread of clk;
 * the leakage of the macros, the power and the static IR drop.
 
@@ -503,7 +509,7 @@ Vt mix and leakage
 
 The Vt recovery swaps cells of the routed design towards RVT by slack. The mix and the leakage at TT
 (0.7 V, 25 C) of the same routed design before and after the recovery are listed below (views,
-equal to run 8).
+equal to the own checks of run 14).
 
 .. list-table::
    :header-rows: 1
@@ -513,20 +519,20 @@ equal to run 8).
      - Before recovery
      - After recovery
    * - RVT cells
-     - 68,261 (83.1%)
-     - 78,052 (95.0%)
+     - 64,764 (81.3%)
+     - 75,318 (94.5%)
    * - LVT cells
-     - 8,859 (10.8%)
-     - 2,099 (2.6%)
+     - 10,332 (13.0%)
+     - 2,296 (2.9%)
    * - SLVT cells
-     - 5,052 (6.1%)
-     - 2,021 (2.5%)
+     - 4,580 (5.7%)
+     - 2,062 (2.6%)
    * - Standard cell leakage
-     - 108.71 uW
-     - 54.63 uW
+     - 105.30 uW
+     - 56.90 uW
    * - Macro leakage (estimate)
      - 1,546.8 uW
      - 1,546.8 uW
 
-The limits are at most 25% SLVT and at least 35% RVT, counted over the 82,172 placed cells without
+The limits are at most 25% SLVT and at least 35% RVT, counted over the 79,676 placed cells without
 taps, fill and macros.

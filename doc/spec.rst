@@ -783,8 +783,9 @@ The macros block M1 to M4 only, so nets leave the channels on M5 to M7 over the 
 Pins
 ----
 
-Pins are placed by edge as listed below. West and east pins use the horizontal layers M4 and M6,
-north and south pins the vertical layers M5 and M7.
+Pins are placed by edge as listed below. Every signal pin stands on M4 on the west and east edges
+and on M5 on the south and north edges. The pin positions and pitches of the layout are given in the
+tau integration notes, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -801,14 +802,14 @@ north and south pins the vertical layers M5 and M7.
      - 328
      - Below the north row
    * - East
-     - From the north: res_tvalid, res_tready, res_tlast, res_tdata[0] to [255]
+     - From the north: res_tvalid, res_tready, res_tlast, res_tdata[255] down to [0]
      - 259
      - Beside the output strip, below the row
    * - South
-     - From the west: csr_req, csr_we, csr_addr[0] to [15], csr_wdata[0] to [31], csr_ack,
-       csr_rdata[0] to [31], rst_csr_n, clk_csr, clk, rst_n, with clk at the centre
+     - From the west: rst_n, clk, then clk_csr, rst_csr_n, csr_req, csr_we, csr_ack,
+       csr_addr[0] to [15], csr_wdata[0] to [31], csr_rdata[0] to [31]
      - 87
-     - Centre
+     - From west of the weight macro to the east of it
    * - North
      - From the west: scan_en, scan_in[0] to [15], scan_out[0] to [15]
      - 33
@@ -819,7 +820,8 @@ The west order is the gather engine's pin order, which the engine follows on its
 Clocking
 ========
 
-The clk tree is built from a root at the die centre, fed from the clk pin at the south centre. The
+The clk tree branches from the centre of the register area below the macro row, 31 um south of the
+die centre, and is fed from the clk pin on the south edge, west of the weight macro. The
 macro clock pins are balanced on the register tree, not on a tree of their own. The clock targets
 are listed below.
 
