@@ -166,3 +166,13 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,316
      - r08_signoff, r07_views
+   * - 15
+     - 9bff718 (v1.0), the flow of run 13
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back
+     - +24.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,316
+     - r09_release
