@@ -15,7 +15,7 @@ SIGNOFF_CONFIG = signoff/tau.toml
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/tau/base
 
 .PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
-        path-report ci signoff clean
+        path-report hold-terms ci signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -82,6 +82,13 @@ path-report:
 	    GROUPS_REPORT=$(FLOW_REPORTS)/5_groups_func.rpt > /dev/null
 	grep -h "^== .* worst slack" $(FLOW_REPORTS)/6_groups_func.rpt $(FLOW_REPORTS)/6_groups_shift.rpt \
 	    $(FLOW_REPORTS)/5_groups_func.rpt
+
+# Terms of the hold slack at the port inputs and the chain hops that take
+# hold buffers, on the routed layout
+hold-terms:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_hold_terms.tcl RUN_LOG_NAME_STEM=6_hold_terms \
+	    HOLD_TERMS_REPORT=$(FLOW_REPORTS)/6_hold_terms.rpt > /dev/null
+	cat $(FLOW_REPORTS)/6_hold_terms.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

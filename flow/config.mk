@@ -93,9 +93,18 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FUNC_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
 
+# Clock schedule of the macros and of the stream input registers at the slow
+# corner, from the registers' mean (cts_post.tcl)
+export MACRO_CLOCK_OFFSET      = -15
+export MACRO_REPAIR_GUARD      = 5
+export PORT_INPUT_CLOCK_OFFSET = -15
+export PORT_INPUT_CLOCK_LIMIT  = -20
+export CLOCK_FEED_DISTURBANCE  = 5
+
 # Hold is repaired at both corners, to 10 ps (library units) beyond the
 # constraints, which covers the step from estimated to extracted wires at the
-# fast corner. The SRAM inputs alone need about 50 ps of hold buffering.
+# fast corner. The SRAM inputs are repaired after the tree against the
+# macros' clock arrival as extraction is expected to give it.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -108,6 +117,12 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_post.tcl
+
+# The repair after global routing runs in the hook above, in rounds of a
+# few hold passes that end once a round gains nothing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_HOLD_ROUNDS         = 10
+export GRT_HOLD_PASSES         = 2
 
 # ----------------------------------------------------------------------------
 # Vt recovery

@@ -6,8 +6,10 @@
 # Classes, in the order in which a path or buffer is given one
 set ::hold_classes {sram_input scan_chain port_input port_output other}
 
+# Hold buffers of repair_timing, and those put ahead of single ends after
+# global routing
 proc hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^hold([0-9]+|_end[0-9]*)$} [$inst getName]
 }
 
 proc endpoint_class {endpoint startpoint} {
