@@ -40,10 +40,14 @@ if {[info exists ::env(LAYOUT_WIRES)] && !$::env(LAYOUT_WIRES)} {
 # Cells by unit
 # ----------------------------------------------------------------------------
 
-# Legend, highlight group, legend colour and top-level instances. The legend
-# colours are those that the layout window gives highlight groups 0 to 4.
+# Legend, highlight group, legend colour and top-level instances. Each lane
+# has a colour of its own. The legend colours are those that the layout
+# window gives the highlight groups. Names in the database escape their
+# brackets.
 set units {
-    {"lanes"                          0 #00dc00 {u_lane}}
+    {"lane 0"                         0 #00dc00 {{u_lane\[0\]}}}
+    {"lane 1"                         7 #0000dc {{u_lane\[1\]}}}
+    {"lane 2"                         5 #006400 {{u_lane\[2\]}}}
     {"stream inputs and buffers"      1 #dcdc00 {u_desc_in u_hist_in u_cand_in u_desc_queue u_loader
                                                  u_hist_buffer u_cand_buffer}}
     {"scheduler"                      2 #00dcdc {u_scheduler}}
@@ -64,7 +68,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(_[0-9]+_|remap[0-9]+)$} $name]} {
         dict set coloured $inst 1
-    } elseif {[regexp {^(u_[a-z_]+)} $name -> top] && [dict exists $group_of $top]} {
+    } elseif {[regexp {^(u_lane\\\[[0-9]+\\\]|u_[a-z_]+)} $name -> top] && [dict exists $group_of $top]} {
         dict set coloured $inst 1
         dict set group $inst [dict get $group_of $top]
     }
