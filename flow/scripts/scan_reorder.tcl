@@ -23,8 +23,10 @@ proc reorder_leaf_arrival {inst} {
 }
 
 set block [ord::get_db_block]
+# The chains come from the stitch's order, which the placement stage leaves
+# in scan_chains_placed.txt, and the new order goes to scan_chains.txt.
 set chains_file $::env(RESULTS_DIR)/scan_chains.txt
-set in [open $chains_file]
+set in [open [file rootname $chains_file]_placed.txt]
 set header {}
 set chains {}
 foreach line [split [read $in] \n] {
@@ -142,8 +144,6 @@ while {[llength $buffered_nets]} {
     set buffered_nets $next
 }
 
-# The stitch's order stays beside it for the check of the placed design.
-file copy -force $chains_file [file rootname $chains_file]_placed.txt
 set out [open $chains_file w]
 puts $out [join $out_lines \n]
 close $out

@@ -562,6 +562,10 @@ foreach line $chain_lines {
   puts $stream "end"
 }
 close $stream
+# The stitch's order also stands beside it, for the reorder after the tree
+# and the check of the placed design, so that the tree stage reads the same
+# chains however often it runs.
+file copy -force $chains_file [file rootname $chains_file]_placed.txt
 
 foreach line $chain_lines {
   lassign $line chain port length inversions
