@@ -20,12 +20,18 @@ foreach corner {slow fast} {
 # Delay cell on the clock pin of one port register
 # ----------------------------------------------------------------------------
 
-set clk_registers [lmap cell [all_registers -clock clk -edge_triggered -cells] {get_full_name $cell}]
+# The port register that the clock reaches latest at the slow corner takes
+# the delay cell, so that it leaves the window wherever the schedule puts
+# the port registers (the stream input registers clock about 15 ps before
+# the mean).
+set port_names [port_registers]
 set chosen ""
-foreach name [lsort [port_registers]] {
-    if {$name in $clk_registers} {
+dict for {pin time} [dict get [clock_arrivals clk slow] slow] {
+    set name [file dirname $pin]
+    if {$name ni $port_names} continue
+    if {$chosen eq "" || $time > $latest} {
         set chosen $name
-        break
+        set latest $time
     }
 }
 if {$chosen == ""} {
