@@ -15,8 +15,8 @@ Findings
 
 The plan was worked through with concrete cases for ordinary operation, for limits, errors and
 mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
-S1 to S3 from the review of the corrected plan, and T1 to T4 from the review of the final layout of
-commit 2398b8e and its records. Each finding below gives the failing case, its
+S1 to S3 from the review of the corrected plan, T1 to T4 from the review of the final layout of
+commit 2398b8e and its records, and T5 and T6 from the review of release 1.0. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
 of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
@@ -228,6 +228,21 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - The read-back of the views, and its run on faulty views (an abstract without its M8
        obstructions, a fast view with the slow corner's delays), each of which fails.
      - passes
+   * - T5
+     - The README named release 1.0 as a tagged commit, and the repository holds no tag, so a user
+       who looked for the tag found nothing.
+     - low
+     - Each release is named by its commit alone, and no tag is claimed.
+     - The README's release section, read against ``git tag``, which lists none.
+     - closed
+   * - T6
+     - The layout picture drew all three lanes in one colour, so it did not show how each lane sits
+       against the macro row and the history broadcast.
+     - low
+     - Each lane has a colour of its own in the picture and its legend.
+     - ``make final-image`` on the release layout, whose log counts the cells of each lane (about
+       19,000 each) and fails on a unit without cells.
+     - closed
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths.

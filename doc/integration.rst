@@ -19,10 +19,13 @@ and the register port clock ``clk_csr`` at 2.5 ns, asynchronous to it. The funct
 the register map are given in the tau target attention unit specification and in the tau interface.
 These notes give what the chip needs to place, connect, time and power the block.
 
-Figures marked "run 14" come from the flow and the whole sign-off run of commit f14d0dd from a
-clean checkout (record "Run 14: sign-off from a clean checkout"). Figures marked "views" were
-measured by ``make views`` and ``make views-check`` on that layout (record "Hand-off views"). The
-release run rebuilds the same layout, and its record says whether every figure came out equal.
+Figures marked "run 22" come from the flow and the whole sign-off run of commit 57c13c5 from a
+clean checkout (record "Run 22: sign-off of release 1.1 from a clean checkout"), the layout of
+release 1.1. Figures marked "run 14" come from the layout of release 1.0 (record "Run 14: sign-off
+from a clean checkout") and describe what release 1.1 left as it was: the outline, the pins, the
+chains and the supply straps. Figures marked "views" were measured by ``make views`` and ``make
+views-check`` (record "Hand-off views" for release 1.0, and the release record of each release).
+The release run rebuilds the same layout, and its record says whether every figure came out equal.
 
 The views are written by ``make views`` from the routed database into ``build/views``. They are
 listed below.
@@ -138,7 +141,10 @@ Both clock pins are on the south edge on M5, clk at x = 115.836 um, west of the 
 the south centre, and clk_csr at x = 156.876 um, at the west end of the register port. The ``clk``
 tree branches from the centre of the register area below the macro row, 31 um south of the die
 centre. The twelve macro clock pins are driven from that register tree, each through a buffer of
-its own at the foot of its pin channel, so macros and registers are balanced as one group.
+its own at the foot of its pin channel, fed from a tree net directly or through a tap buffer at
+that net's driver. The macros are scheduled about 15 ps before the registers' mean at SS, so that
+hold into them needs fewer buffers, and the capture registers of the history and candidate inputs
+about 15 to 19 ps before the mean, inside the port-register window.
 ``clk_csr`` has a small tree of its own from its pin, which serves the 91 flops of the register
 port logic at the south centre.
 
@@ -147,7 +153,7 @@ Insertion delay and skew
 
 Insertion is the arrival of the clock from its pin at every flop and macro clock pin. Spread is its
 maximum less its minimum, and the port registers are those that a port reaches or that drive a
-port. The figures are listed below (run 14, final report, extracted parasitics).
+port. The figures are listed below (run 22, final report, extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -164,36 +170,37 @@ port. The figures are listed below (run 14, final report, extracted parasitics).
      - 91
      - 91
    * - Insertion, min to max (ps)
-     - 315.8 to 357.6
-     - 174.3 to 194.8
-     - 143.3 to 145.7
-     - 75.0 to 77.1
+     - 305.0 to 351.3
+     - 168.9 to 193.8
+     - 141.0 to 144.1
+     - 73.7 to 76.5
    * - Mean arrival at the registers (ps)
-     - 334.8
-     - 184.2
-     - 144.3
-     - 76.0
+     - 333.4
+     - 183.5
+     - 142.2
+     - 75.0
    * - Macro clock pins (ps)
-     - 323.1 to 357.6
-     - 183.4 to 193.0
+     - 305.0 to 326.5
+     - 168.9 to 186.3
      -
      -
    * - Spread (ps)
-     - 41.8
-     - 20.5
-     - 2.4
-     - 2.2
+     - 46.3
+     - 24.9
+     - 3.2
+     - 2.8
    * - Port registers from the mean (ps)
-     - -3.3 to +15.5
-     - -2.1 to +10.5
-     - -1.0 to +1.5
-     - -1.0 to +1.2
+     - -19.3 to +2.8
+     - -13.4 to +5.8
+     - -1.3 to +1.9
+     - -1.2 to +1.5
 
 The clk insertion lies inside the 300 to 380 ps window and the skew inside the 60 ps limit of the
-specification. Sign-off measured 41.8 ps of clock skew and 17.7 ps of port skew, and a mean clk
-arrival of 335.9 ps at SS and 185.3 ps at FF with its own extraction (run 14). The top balances
-its own clk sinks that talk to the block against the block's mean arrival of 334.8 ps at SS and
-184.2 ps at FF, and its clk_csr sinks against 144.3 ps and 76.0 ps.
+specification. Sign-off measured 34.0 ps of clock skew and 16.3 ps of port skew, and a mean clk
+arrival of 334.6 ps at SS and 184.6 ps at FF with its own extraction (run 22). The top balances
+its own clk sinks that talk to the block against the block's mean arrival of 333.4 ps at SS and
+183.5 ps at FF, and its clk_csr sinks against 142.2 ps and 75.0 ps. The macro clock pins lie 28 to
+6 ps before the registers' mean at SS; no macro pin is a port, so this schedule is internal.
 
 Port budgets
 ============
@@ -302,8 +309,8 @@ parasitics).
 
 Every input is registered at its pin and every output comes from a flop at its pin, so no path
 runs from an input port to an output port. Hold at the ports is met with a minimum input delay of
-0 from the mean arrival. The worst hold slack of a port path at FF is 9.0 ps at an input and
-37.9 ps at an output (run 14, final database, extracted). The res_tready input uses the largest part
+0 from the mean arrival. The worst hold slack of a port path at FF is 9.4 ps at an input and
+38.2 ps at an output (run 22, final database, extracted). The res_tready input uses the largest part
 of its share, because it feeds the enable of the output stage's clock gate, which the tree clocks
 earlier than the registers behind it.
 
@@ -461,20 +468,20 @@ Each supply net was fed at its M9 pins only. The figures are listed below.
      - 2% (14 mV at 0.7 V)
      -
    * - Drop inside the block, M9 pins to the cells
-     - 1.30% (9.1 mV)
-     - run 14
+     - 1.37% (9.6 mV) on VDD, 1.22% on VSS
+     - run 22
    * - Left for the chip grid up to the M9 pins
-     - 0.70% (4.9 mV)
-     - run 14
+     - 0.63% (4.4 mV)
+     - run 22
    * - Power in the workload run
-     - 155.9 mW
-     - run 14
+     - 155.0 mW
+     - run 22
    * - Supply current at 0.7 V
-     - about 223 mA
-     - run 14, derived
+     - about 221 mA
+     - run 22, derived
 
 The drops of the two levels add, so the chip grid must deliver the block's current to its M9 pins
-with at most 0.70% of drop per rail. The block's figure is an estimate, because the macro power and
+with at most 0.63% of drop per rail. The block's figure is an estimate, because the macro power and
 current rest on the abstract macro views.
 
 Halos, keep-outs and layers
@@ -508,8 +515,8 @@ Vt mix and leakage
 ==================
 
 The Vt recovery swaps cells of the routed design towards RVT by slack. The mix and the leakage at TT
-(0.7 V, 25 C) of the same routed design before and after the recovery are listed below (views,
-equal to the own checks of run 14).
+(0.7 V, 25 C) of the same routed design before and after the recovery are listed below (own
+checks of run 22).
 
 .. list-table::
    :header-rows: 1
@@ -519,20 +526,20 @@ equal to the own checks of run 14).
      - Before recovery
      - After recovery
    * - RVT cells
-     - 64,764 (81.3%)
-     - 75,318 (94.5%)
+     - 62,587 (82.1%)
+     - 70,675 (92.7%)
    * - LVT cells
-     - 10,332 (13.0%)
-     - 2,296 (2.9%)
+     - 11,808 (15.5%)
+     - 4,642 (6.1%)
    * - SLVT cells
-     - 4,580 (5.7%)
-     - 2,062 (2.6%)
+     - 1,822 (2.4%)
+     - 900 (1.2%)
    * - Standard cell leakage
-     - 105.30 uW
-     - 56.90 uW
+     - 54.70 uW
+     - 32.62 uW
    * - Macro leakage (estimate)
      - 1,546.8 uW
      - 1,546.8 uW
 
-The limits are at most 25% SLVT and at least 35% RVT, counted over the 79,676 placed cells without
+The limits are at most 25% SLVT and at least 35% RVT, counted over the 76,217 placed cells without
 taps, fill and macros.

@@ -46,7 +46,7 @@ The main figures are listed below.
    * - Macros
      - ten fakeram_256x128, two fakeram7_64x256
    * - Placed cells
-     - 79,676 after hold repair and Vt recovery, without taps and fill (run 13)
+     - 76,217 after hold repair and Vt recovery, without taps and fill (run 22)
    * - Die
      - 271.782 x 181.17 um
    * - Core
@@ -704,8 +704,8 @@ figures are listed below. The cell counts include the 12 macros.
      - 10,071.6
      - about 74,000 before the tree, 77,000 to 80,000 after it and hold repair (estimate)
 
-Three lanes come nearest to the planned 78,000 placed cells. The final layout (run 13) holds 79,676
-placed cells, 6,792 of them hold buffers. The lane comes to about 18,000
+Three lanes come nearest to the planned 78,000 placed cells. The final layout of release 1.1 (run
+22) holds 76,217 placed cells, 3,342 of them hold buffers (79,676 and 6,792 in release 1.0). The lane comes to about 18,000
 cells against the 16,000 of the plan, which accounts for most of the difference between the plan
 and four lanes.
 
@@ -822,7 +822,11 @@ Clocking
 
 The clk tree branches from the centre of the register area below the macro row, 31 um south of the
 die centre, and is fed from the clk pin on the south edge, west of the weight macro. The
-macro clock pins are balanced on the register tree, not on a tree of their own. The clock targets
+macro clock pins hang on the register tree, not on a tree of their own, and are scheduled about
+15 ps before the registers' mean at SS, since the macros hold their inputs 50 ps after the clock
+and their write paths have setup to spare. The capture registers of the history and candidate
+inputs are scheduled about 15 ps before the mean, since their hold at the minimum input delay of
+0 is the binding check there. Both schedules stay inside the windows below. The clock targets
 are listed below.
 
 .. list-table::

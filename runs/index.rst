@@ -176,3 +176,63 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,316
      - r09_release
+   * - 16
+     - 6e1af00 (release 1.0), rebuilt in a working folder
+     - GDS; causes of the hold buffers measured
+     - +24.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,316
+     - r10_hold_causes
+   * - 17
+     - working tree: repair after global routing in rounds, on the tree of run 16
+     - global route; 72 ends under the margin, stalled at 59 after two rounds
+     - +12.9
+     - 0
+     - +2.9
+     - 0
+     - -
+     - -
+     - r10_hold_causes
+   * - 18, 19
+     - working tree: macro and stream-input clocks scheduled, feeds unbounded, then bounded
+     - tree; 3,300, 6,620 and 4,060 hold buffers
+     - +12.8 to +2.9
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - r10_hold_causes
+   * - 20
+     - working tree: as 19 with tap buffers, repair after global routing in rounds
+     - GDS, sign-off timing only; chains reordered twice (working folder)
+     - +14.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - -
+     - r10_hold_causes
+   * - 21
+     - 8ac4737
+     - whole sign-off from a clean checkout, SIGNOFF FAIL (faults: 6 of 7 caught)
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r11_signoff
+   * - 22
+     - 57c13c5, the flow of run 21
+     - whole sign-off from a clean checkout (``--record``), SIGNOFF PASS, record renewed
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r11_signoff
