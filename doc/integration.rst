@@ -314,10 +314,10 @@ runs from an input port to an output port. Hold at the ports is met with a minim
 of its share, because it feeds the enable of the output stage's clock gate, which the tree clocks
 earlier than the registers behind it.
 
-The delivered SDC reads the output paths up to 22.7 ps worse in setup than the project's
-constraints do (36.4 ps in hold, at the scan outputs), because sign-off
+The delivered SDC reads the output paths up to 22.5 ps worse in setup than the project's
+constraints do (22.3 ps in hold, at the scan outputs), because sign-off
 credits the clock path that the reference register shares with the output registers. Input paths
-agree within 1 ps (views).
+agree within 0.5 ps (views, release 1.1).
 
 Resets
 ======
@@ -504,7 +504,7 @@ The SRAM macros have abstract, typical-only views, derated by 10% both ways. The
 on them are estimates:
 
 * setup and hold of every path into or out of a macro, and the minimum period of the timing views
-  (655.8 ps for clk at SS), which such a path can set;
+  (672.8 ps for clk at SS in the views of release 1.1), which such a path can set;
 * the clock arrival at the macro clock pins and therefore the spread of clk;
 * the leakage of the macros, the power and the static IR drop.
 

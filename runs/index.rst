@@ -236,3 +236,13 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 12,961
      - r11_signoff
+   * - 23
+     - b156037 (release 1.1), the flow of run 22
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r12_release
