@@ -141,9 +141,9 @@ stood at +12.9 ps: before detailed routing the repair sizes all cells together, 
 as well. That sped up paths, and 87 ends fell under the hold margin. The hold part then ran 25
 passes. After pass 5 no end missed hold (worst +7.2 ps, under the 10 ps margin), and from there the
 worst end, the chain hop into u_lane[1].u_layer2.attention[5]/SI, stood at +7.2 ps for 18 passes
-while 989 more buffers went in, 1,383 in all. The buffers of that call went mostly to ends that
-already held more than the margin: the class "other" grew from 250 to 1,102 and the chain paths
-from 218 to 575, while the ends under the margin stayed few.
+while 989 more buffers went in, 1,383 in all, far more than its 87 ends under the margin needed:
+the class "other" grew from 250 to 1,102 and the chain paths from 218 to 575. Which ends each of
+those passes padded was not logged by that call, so the stalled passes were not read end by end.
 
 Run 17 repeated the global-route stage of run 16 with the new repair below: without the setup
 sizing, 72 ends stood under the margin, the first round of two passes added 221 buffers and
