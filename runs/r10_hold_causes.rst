@@ -282,7 +282,7 @@ Inherent, and left as they are: the derates on the reference and the capture clo
 52 ps at SS on the stream inputs, since a port path gets no reconvergence credit), the 8 ps
 uncertainty, the hold time and the 10 ps margin, against a data path of 13 to 18 ps at FF. The
 register port has its own small tree (clk_csr, 142 ps of insertion), so its derate terms are small
-and its inputs need no buffer. The reference itself is the sign-off helper's; the input budgets
+and its inputs need no buffer. The reference pin is chosen by the sign-off command's SDC procedure; the input budgets
 and their minimum of 0 stay.
 
 Not inherent: the capture registers' offset from the mean, which the tree left at +0.8 ps for the
