@@ -7,7 +7,8 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 
 # The checker refuses any path through a symbolic link, and build/ may be one.
-EQUIV_DIR       ?= $(shell mkdir -p $(PROJECT_ROOT)/build && cd $(PROJECT_ROOT)/build && pwd -P)/eq
+BUILD_ROOT      ?= build
+EQUIV_DIR       ?= $(shell mkdir -p $(PROJECT_ROOT)/$(BUILD_ROOT) && cd $(PROJECT_ROOT)/$(BUILD_ROOT) && pwd -P)/eq
 EQUIV_REFERENCE  = $(EQUIV_DIR)/ref/ref.v
 EQUIV_STAGES    ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS   ?= 4

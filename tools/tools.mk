@@ -18,7 +18,9 @@ SYNTH_THREADS       ?= 4
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_DIR         ?= $(PROJECT_ROOT)/build/flow/synth
+BUILD_ROOT        ?= build
+FLOW_VARIANT      ?= base
+SYNTH_DIR         ?= $(PROJECT_ROOT)/$(BUILD_ROOT)/flow/synth
 SYNTHESIS_NETLIST ?= $(SYNTH_DIR)/tau.v
 SYNTH_SDC         ?= $(PROJECT_ROOT)/constraints/func.sdc
 RTL_FILES         ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
@@ -41,11 +43,12 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_R \
 ifndef TOOLS_SETTINGS_ONLY
 
 FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
-FLOW_WORK   ?= $(PROJECT_ROOT)/build/flow
+FLOW_WORK   ?= $(PROJECT_ROOT)/$(BUILD_ROOT)/flow
 FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-               SYNTHESIS_NETLIST=$(SYNTHESIS_NETLIST) WORK_HOME=$(FLOW_WORK)
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tau/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tau/base
+               SYNTHESIS_NETLIST=$(SYNTHESIS_NETLIST) WORK_HOME=$(FLOW_WORK) \
+               FLOW_VARIANT=$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tau/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/tau/$(FLOW_VARIANT)
 
 $(SYNTHESIS_NETLIST): $(SYNTH_SOURCES) $(SYNTH_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
