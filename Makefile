@@ -5,14 +5,14 @@
 
 # Synthesis and layout stages (synth, floorplan, place, cts, route, final),
 # equivalence (equiv), the own checks after sign-off (own-checks) and the
-# hand-off views (views)
+# hand-off views (views), for the speed grade that GRADE names
+include mk/grade.mk
 include tools/tools.mk
 include tools/equiv.mk
 include mk/own_checks.mk
 include mk/views.mk
 
-SIGNOFF_CONFIG = signoff/tau.toml
-FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/tau/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
 .PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
         path-report hold-terms ci signoff clean
@@ -63,11 +63,11 @@ clock-check:
 # Shift through every chain of the final netlist, which equiv writes
 scan-shift:
 	tclsh tests/scan/scan_shift.tcl -netlist $(EQUIV_DIR)/layout.v -chains $(FLOW_RESULTS)/scan_chains.txt \
-	    -models "$(wildcard sim/macros/*.sv)" -work build/scan/shift
+	    -models "$(wildcard sim/macros/*.sv)" -work $(BUILD_ROOT)/scan/shift
 
 scan-shift-negative:
 	tclsh tests/scan/scan_shift.tcl -netlist $(EQUIV_DIR)/layout.v -chains $(FLOW_RESULTS)/scan_chains.txt \
-	    -models "$(wildcard sim/macros/*.sv)" -work build/scan/cut -cut
+	    -models "$(wildcard sim/macros/*.sv)" -work $(BUILD_ROOT)/scan/cut -cut
 
 # Worst paths and register groups of the routed layout, in both modes, and
 # in func on the layout before Vt recovery with the same wires
@@ -115,7 +115,7 @@ ci:
 SIGNOFF_ARGS ?= -j 6
 
 signoff:
-	rm -rf build/flow build/eq
+	rm -rf $(BUILD_ROOT)/flow $(BUILD_ROOT)/eq
 	$(MAKE) flow
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
@@ -131,4 +131,4 @@ signoff:
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf build/flow build/signoff build/eq build/own build/scan build/views
+	rm -rf $(addprefix $(BUILD_ROOT)/,flow eq own scan views) build/signoff/$(GRADE)

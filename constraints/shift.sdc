@@ -10,6 +10,13 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
+# The crossings and reset inputs keep the functional core period, which the
+# 1.6 GHz grade sets to 625 ps by CLK_PERIOD_PS.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set core_period $::env(CLK_PERIOD_PS)
+} else {
+    set core_period 680
+}
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -123,7 +130,7 @@ set_output_delay {*}$csr_clock -min 0   [get_ports {scan_out[15]}]
 # period, and hold is not checked.
 set reset_inputs [get_ports {rst_n rst_csr_n}]
 set_input_delay 0 -clock clk $reset_inputs
-set_max_delay -ignore_clock_latency 680 -from $reset_inputs
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------
@@ -135,7 +142,7 @@ set_false_path -hold -from $reset_inputs
 # until the synchronized level changes. Each crossing is bounded to one core
 # period so that held data settles before it is sampled, and hold is not
 # checked across.
-set_max_delay -ignore_clock_latency 680 -from [get_clocks clk_csr] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_csr] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 680 -from [get_clocks clk] -to [get_clocks clk_csr]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks clk_csr]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]

@@ -149,3 +149,12 @@ export SHIFT_SDC                = $(PROJECT_ROOT)/constraints/shift.sdc
 
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_post.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 1.6 GHz grade is flow variant 1600, with settings of its own.
+ifeq ($(FLOW_VARIANT),1600)
+include $(PROJECT_ROOT)/flow/grade_1600.mk
+endif

@@ -6,11 +6,11 @@
 # Included by the Makefile after tools/tools.mk, which sets FLOW_RESULTS
 include tools/own_tools.mk
 
-OWN_WORK          = build/own
+OWN_WORK          = $(BUILD_ROOT)/own
 OWN_OPENROAD      = openroad -exit -no_init -threads 4
 FINAL_DEF        ?= $(FLOW_RESULTS)/6_final.def
 PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/5_3_fillcell.def
-SYNTH_NETLIST    ?= build/flow/synth/tau.v
+SYNTH_NETLIST    ?= $(SYNTHESIS_NETLIST)
 
 .PHONY: own-checks own-negative reset-sim vt-mix leakage-before utilization utilization-final \
         reset-sim-negative vt-mix-negative utilization-negative late-clock-report

@@ -1,10 +1,9 @@
 # ============================================================================
 # tau.toml
-# Sign-off configuration of the tau block
+# Sign-off configuration of the 1.47 GHz grade
 # ============================================================================
 
-include = "signoff/tau.limits.toml"
-design  = "design.json"
+include = ["signoff/tau.limits.toml", "signoff/tau_block.toml"]
 
 [files]
 synth = "build/flow/synth/tau.v"
@@ -22,113 +21,6 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the specification's
-# ----------------------------------------------------------------------------
-
-# The scan ports carry no functional data, so in the functional mode the
-# chip side takes only 100 ps of each period.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.100]
-output_ns = [0.0, 0.100]
-
-# In shift the tester takes a quarter of the 10 ns period on each side of
-# the chains, and the functional ports keep their functional budgets.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name      = "hist_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-
-[[timing.port]]
-name      = "cand_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.270]
-output_ns = [0.0, 0.270]
-
-[[timing.port]]
-name      = "desc_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-
-[[timing.port]]
-name      = "res_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.340]
-output_ns = [0.0, 0.340]
-
-[[timing.port]]
-name      = "csr_*"
-modes     = ["shift"]
-input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]",
-          "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
-          "desc_data[61]", "desc_data[62]", "desc_data[63]"]
-reason = "descriptor bits 63 to 51 are reserved and ignored"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "rst_csr_n"]
-reason = "asynchronous reset pins, each synchronized by two flops in every clock that it resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_control.u_bridge.req_q", "u_control.u_bridge.ack_q", "u_control.u_bridge.csr_settle_q[1]"]
-reason = "request, acknowledge and live levels of the register bridge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_control.u_bridge.hold_write_q", "u_control.u_bridge.hold_address_q", "u_control.u_bridge.hold_data_q"]
-reason = "held stable while the request level is high, and captured once at the synchronized request edge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_control.u_bridge.rdata_q"]
-reason = "held stable while the acknowledge level is high, and captured when the synchronized acknowledge arrives"
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -159,24 +51,3 @@ command = "make vt-mix"
 says    = "vt_mix: FAIL slvt"
 needs   = ["build/flow/results/asap7/tau/base/6_final.def"]
 
-# Four-state reset, res_tlast without reset
-[[fault]]
-name    = "result_last_without_reset"
-patch   = "tests/faults/result_last_without_reset.patch"
-command = "make reset-sim"
-says    = "unknown control output: res_tlast=x"
-
-# Result queue overflow with the fit check stuck true (review S1)
-[[fault]]
-patch = "tests/faults/queue_fit_ignored.patch"
-fails = "bench"
-
-# Model register sets clocked during a core reset (review S2)
-[[fault]]
-patch = "tests/faults/model_sets_open_in_reset.patch"
-fails = "bench"
-
-# Port flops reset together with the logic behind them (review R6)
-[[fault]]
-patch = "tests/faults/ready_reset_with_logic.patch"
-fails = "bench"
