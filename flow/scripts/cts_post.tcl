@@ -382,6 +382,38 @@ foreach gate [$block getInsts] {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock gates enabled from input ports
+# ----------------------------------------------------------------------------
+
+# A gate's enable sets up against the gate's own clock, which the tree
+# brings about 120 ps ahead of the registers behind it, and res_tready
+# reaches the result registers' gate only through that enable. At 625 ps
+# its share of the period leaves too little for the 66 ps setup time of an
+# RVT gate at SS, so gates whose enable an input port reaches take the
+# threshold voltage PORT_ENABLE_GATE_VT (SL sets up in about 40 ps). The
+# repair leaves clock gates alone. Empty keeps every gate as built.
+set enable_gate_vt [expr {[info exists ::env(PORT_ENABLE_GATE_VT)] ? $::env(PORT_ENABLE_GATE_VT) : ""}]
+if {$enable_gate_vt ne ""} {
+    set data_inputs [dict create]
+    foreach port [get_ports {desc_* hist_* cand_* res_tready}] { dict set data_inputs [get_full_name $port] 1 }
+    foreach gate [$block getInsts] {
+        set master_name [[$gate getMaster] getName]
+        if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[A-Z]+$} $master_name -> size]} continue
+        set enable [get_pins [get_full_name [get_cells [$gate getName]]]/ENA]
+        set sources [get_fanin -to $enable -startpoints_only]
+        set port_sources [lmap pin $sources { expr {[dict exists $data_inputs [get_full_name $pin]] ? [get_full_name $pin] : [continue]} }]
+        if {![llength $port_sources]} continue
+        set twin [[ord::get_db] findMaster ${size}_ASAP7_75t_$enable_gate_vt]
+        set slack_before [get_property $enable slack_max]
+        $gate swapMaster $twin
+        utl::info FLW 938 [format "%s enabled from %s: %s to %s, enable setup slack %.1f ps, now %.1f ps" \
+            [$gate getName] [join [lsort -unique $port_sources] " "] $master_name [$twin getName] \
+            $slack_before [get_property $enable slack_max]]
+    }
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

@@ -93,6 +93,71 @@ proc worst_pin_slack {pins property} {
     return $worst
 }
 
+# ----------------------------------------------------------------------------
+# Setup repair by Vt
+# ----------------------------------------------------------------------------
+
+# Where the routed design misses ROUTED_SETUP_TARGET ps of setup slack at the
+# slow corner, cells of the worst path go one Vt faster, the slowest stage
+# first, and a clock gate at the end of the path sets up faster the same
+# way. A swap keeps every wire. It stays if the end gains and hold through
+# the cell and its drivers is met or no worse. Unset, nothing is repaired.
+set swapped_up 0
+set faster_vt {R L L SL}
+if {[info exists ::env(ROUTED_SETUP_TARGET)] && $::env(ROUTED_SETUP_TARGET) ne ""} {
+    set target $::env(ROUTED_SETUP_TARGET)
+    set refused [dict create]
+    while {$swapped_up < 1000} {
+        set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                       -slack_max $target -sort_by_slack]
+        set move ""
+        foreach path $paths {
+            set end_slack [get_property $path slack]
+            set stages {}
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set time [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                    lappend stages [list [get_property $pin full_name] [expr {$time - $previous}]]
+                }
+                set previous $time
+            }
+            set end_pin [get_property [get_property $path endpoint] full_name]
+            if {[regexp {^(.*)/ENA$} $end_pin -> gate_name]} {
+                lappend stages [list $gate_name/GCLK 1e6]
+            }
+            foreach stage [lsort -real -decreasing -index 1 $stages] {
+                set inst [$block findInst [file dirname [lindex $stage 0]]]
+                if {$inst eq "NULL" || [dict exists $refused [$inst getName]]} continue
+                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} continue
+                set twin [$db findMaster ${base}_ASAP7_75t_[dict get $faster_vt $vt]]
+                if {$twin eq "NULL"} continue
+                set move [list $inst $twin $end_pin $end_slack]
+                break
+            }
+            if {$move ne ""} break
+        }
+        if {$move eq ""} break
+        lassign $move inst twin end_pin end_slack
+        set original [$inst getMaster]
+        set pins [timed_pins $inst]
+        set hold_before [worst_pin_slack $pins slack_min]
+        $inst swapMaster $twin
+        set hold_after [worst_pin_slack $pins slack_min]
+        set end_after [get_property [get_pins $end_pin] slack_max]
+        if {$end_after <= $end_slack || ($hold_after < 0.0 && $hold_after < $hold_before)} {
+            $inst swapMaster $original
+            dict set refused [$inst getName] 1
+            continue
+        }
+        incr swapped_up
+        puts [format "setup repair: %s %s to %s, %s %.1f to %.1f ps" [$inst getName] [$original getName] \
+            [$twin getName] $end_pin $end_slack $end_after]
+    }
+}
+set repaired [timing_summary]
+
 set candidates {}
 set counts [dict create protected 0 clock 0 dont_touch 0 no_twin 0]
 foreach inst [$block getInsts] {
@@ -211,6 +276,8 @@ foreach {key text} {protected "LVT and SLVT cells protected" clock "LVT and SLVT
                     dont_touch "LVT and SLVT cells dont_touch" no_twin "LVT and SLVT cells without RVT"} {
     puts $report [format "%-34s %8d" $text [dict get $counts $key]]
 }
+puts $report [format "%-34s %8d" "Swapped faster for setup" $swapped_up]
+puts $report [format "%-34s %8.1f ps" "Setup at slow after those" [lindex $repaired 0]]
 puts $report [format "%-34s %8d" "Candidates" [llength $candidates]]
 puts $report [format "%-34s %8d" "Tried above the margin" $tried]
 puts $report [format "%-34s %8d" "Kept for setup" $kept_setup]
