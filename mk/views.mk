@@ -5,20 +5,28 @@
 
 # Included by the Makefile after tools/tools.mk, which sets FLOW_MAKE and
 # FLOW_RESULTS, and tools/equiv.mk, which lists the slow-corner Liberty
-# files. VIEWS_SOURCE can point at a copy of the final results.
-VIEWS_DIR      ?= $(PROJECT_ROOT)/build/views
+# files, and after mk/grade.mk, which sets GRADE and BUILD_ROOT. VIEWS_SOURCE
+# can point at a copy of the final results.
+VIEWS_DIR      ?= $(PROJECT_ROOT)/$(BUILD_ROOT)/views
 VIEWS_SOURCE   ?= $(FLOW_RESULTS)
 VIEWS_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 VIEWS_CORNERS   = slow typical fast
 VIEWS_MODES     = func shift
 
+# The cell is tau in every grade, and the GDS, LEF, netlist, parasitics and
+# Vt reports keep its name. The timing views and the stand-alone constraints
+# carry the grade's name (tau_slow.lib, tau_1600_slow.lib), so that the top
+# can hold both grades' timing side by side.
+VIEWS_GRADE     = $(GRADE)
+
 VIEWS_ODB     = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
-VIEWS_RUN     = $(FLOW_MAKE) run LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB)
+VIEWS_RUN     = $(FLOW_MAKE) run LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
+                VIEWS_GRADE=$(VIEWS_GRADE)
 
 VIEWS = $(addprefix $(VIEWS_DIR)/,tau.gds tau.lef tau.v \
-          $(foreach mode,$(VIEWS_MODES),tau_$(mode).sdc) \
-          $(foreach corner,$(VIEWS_CORNERS),tau_$(corner).lib tau_$(corner).spef) \
+          $(foreach mode,$(VIEWS_MODES),$(VIEWS_GRADE)_$(mode).sdc) \
+          $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_GRADE)_$(corner).lib tau_$(corner).spef) \
           tau_vt_before_recovery.rpt tau_vt_after_recovery.rpt)
 
 .PHONY: views
@@ -41,8 +49,8 @@ $(VIEWS_DIR)/func_views.sdc: $(VIEWS_FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/tau_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
-                                              $(VIEWS_SCRIPTS)/write_views.tcl
+$(VIEWS_DIR)/$(VIEWS_GRADE)_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
+                                                         $(VIEWS_SCRIPTS)/write_views.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	    VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/func_views.sdc > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_$*.log; exit 1)
@@ -61,8 +69,8 @@ $(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_l
 
 # The port delays are measured against the routed tree at SS, with the slow
 # corner's parasitics.
-$(VIEWS_DIR)/tau_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
-                        $(PROJECT_ROOT)/scripts/views_sdc.tcl
+$(VIEWS_DIR)/$(VIEWS_GRADE)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
+                                   $(PROJECT_ROOT)/scripts/views_sdc.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
 	    VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_sdc_$*.log; exit 1)
@@ -101,7 +109,8 @@ VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 VIEWS_SLOW_LIBERTY = $(EQUIV_LIBERTY)
 VIEWS_BUFFER_LIB   = $(foreach file,$(EQUIV_LIBERTY),$(if $(findstring _INVBUF_RVT_SS_,$(file)),$(file)))
 
-VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS)
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS) VIEWS_GRADE=$(VIEWS_GRADE)
+VIEWS_LIMITS    = $(PROJECT_ROOT)/signoff/$(GRADE).limits.toml
 
 .PHONY: views-check views-check-abstract views-check-timing views-check-gds views-check-arcs \
         views-check-corners views-check-negative
@@ -135,13 +144,13 @@ views-check-gds: $(VIEWS)
 
 # Port arcs of the SS model against the budgets, beside the netlist's slacks
 views-check-arcs: views-check-timing
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(PROJECT_ROOT)/signoff/tau.limits.toml \
-	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
-	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_LIMITS) \
+	    --model $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
+	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
 
 # Clock-to-output and hold arcs of the three timing views, which must each
 # hold the delays of their own corner
-VIEWS_CORNER_ARGS = $(foreach corner,$(VIEWS_CORNERS),--$(corner) $(VIEWS_DIR)/tau_$(corner).lib)
+VIEWS_CORNER_ARGS = $(foreach corner,$(VIEWS_CORNERS),--$(corner) $(VIEWS_DIR)/$(VIEWS_GRADE)_$(corner).lib)
 
 views-check-corners: $(VIEWS)
 	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py $(VIEWS_CORNER_ARGS)
@@ -152,26 +161,31 @@ views-check-corners: $(VIEWS)
 
 VIEWS_BAD = $(VIEWS_CHECK)/bad
 
+# The constraints take 680 ps where CLK_PERIOD_PS is not set.
+VIEWS_PERIOD_PS = $(or $(CLK_PERIOD_PS),680)
+VIEWS_SHORT_PS  = $(shell echo $$(($(VIEWS_PERIOD_PS) - 2)))
+
 # The faulty views are a LEF without its M8 obstructions (the abstract as it
 # was written before), a slow Liberty view with one input made an output, a
-# functional SDC with the clk period 2 ps short, a GDS with one pin shape
-# moved by 0.1 um, limits with the history input budget raised to 650 ps, and
-# a fast view that holds the slow corner's delays.
+# functional SDC with the grade's clk period 2 ps short, a GDS with one pin
+# shape moved by 0.1 um, limits with the history input budget raised to
+# 650 ps, and a fast view that holds the slow corner's delays.
 views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	mkdir -p $(VIEWS_BAD)
 	awk '/^  OBS/{obstruction=1} obstruction && /LAYER/{skip=($$2=="M8")} /^ *END/{skip=0} !(obstruction && skip)' \
 	    $(VIEWS_DIR)/tau.lef > $(VIEWS_BAD)/tau.lef
 	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(VIEWS_BAD)/tau.lef \
-	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/tau_slow.lib \
+	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
 	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lef.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lef.log && test $$status -ne 0
 	sed '/pin("hist_tdata\[5\]")/,/direction/s/direction : input/direction : output/' \
-	    $(VIEWS_DIR)/tau_slow.lib > $(VIEWS_BAD)/tau_slow.lib
-	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LIBERTY=$(VIEWS_BAD)/tau_slow.lib \
+	    $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib > $(VIEWS_BAD)/$(VIEWS_GRADE)_slow.lib
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LIBERTY=$(VIEWS_BAD)/$(VIEWS_GRADE)_slow.lib \
 	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lib.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lib.log && test $$status -ne 0
-	sed 's/-period 680 /-period 678 /' $(VIEWS_DIR)/tau_func.sdc > $(VIEWS_BAD)/tau_func.sdc
-	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_CHECK_SDC=$(VIEWS_BAD)/tau_func.sdc \
+	sed 's/-period $(VIEWS_PERIOD_PS) /-period $(VIEWS_SHORT_PS) /' $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
+	    > $(VIEWS_BAD)/$(VIEWS_GRADE)_func.sdc
+	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_CHECK_SDC=$(VIEWS_BAD)/$(VIEWS_GRADE)_func.sdc \
 	    VIEWS_PORTS=$(VIEWS_BAD)/ports.txt \
 	    sta -exit -threads 4 $(PROJECT_ROOT)/scripts/views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/timing.log && test $$status -ne 0
@@ -181,16 +195,59 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	    --layer-map $(VIEWS_LAYER_MAP) > $(VIEWS_BAD)/gds.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/gds.log && test $$status -ne 0
 	sed '/name *= *"hist_\*"/,/output_ns/s/input_ns *= *\[0.0, 0.270\]/input_ns  = [0.0, 0.650]/' \
-	    $(PROJECT_ROOT)/signoff/tau.limits.toml > $(VIEWS_BAD)/tau.limits.toml
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/tau.limits.toml \
-	    --model $(VIEWS_DIR)/tau_slow.lib --sdc $(VIEWS_DIR)/tau_func.sdc --ports $(VIEWS_CHECK)/ports.txt \
-	    --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs > $(VIEWS_BAD)/arcs.log 2>&1; \
+	    $(VIEWS_LIMITS) > $(VIEWS_BAD)/$(GRADE).limits.toml
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/$(GRADE).limits.toml \
+	    --model $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
+	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs \
+	    > $(VIEWS_BAD)/arcs.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/arcs.log && test $$status -ne 0
-	sed 's/tau_slow/tau_fast/' $(VIEWS_DIR)/tau_slow.lib > $(VIEWS_BAD)/tau_fast.lib
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py --slow $(VIEWS_DIR)/tau_slow.lib \
-	    --typical $(VIEWS_DIR)/tau_typical.lib --fast $(VIEWS_BAD)/tau_fast.lib > $(VIEWS_BAD)/corners.log 2>&1; \
+	sed 's/$(VIEWS_GRADE)_slow/$(VIEWS_GRADE)_fast/' $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
+	    > $(VIEWS_BAD)/$(VIEWS_GRADE)_fast.lib
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py --slow $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
+	    --typical $(VIEWS_DIR)/$(VIEWS_GRADE)_typical.lib --fast $(VIEWS_BAD)/$(VIEWS_GRADE)_fast.lib \
+	    > $(VIEWS_BAD)/corners.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/corners.log && test $$status -ne 0
 	@echo "views-check-negative: every read-back failed on its faulty view"
+
+# ----------------------------------------------------------------------------
+# Abstract of the 1.6 GHz grade against the 1.47 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade takes the same place in the chip, so its abstract must match in
+# macro, outline, pins, pin order and pin shapes. Only the obstructions may
+# differ. Each grade's abstract comes from its own views target, which these
+# rules do not run.
+LEF_REFERENCE ?= $(PROJECT_ROOT)/build/views/tau.lef
+LEF_GRADE     ?= $(PROJECT_ROOT)/build/tau_1600/views/tau.lef
+LEF_BAD        = $(dir $(LEF_GRADE))check/bad
+LEF_COMPARE    = python3 $(PROJECT_ROOT)/scripts/compare_lef.py
+
+.PHONY: lef-compare lef-compare-negative
+
+lef-compare:
+	@for file in $(LEF_REFERENCE) $(LEF_GRADE); do \
+	    test -f $$file || { echo "lef-compare: FAIL $$file is missing, make views of its grade first"; exit 1; }; \
+	done
+	$(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_GRADE)
+
+# The faulty copy has res_tvalid moved up by 0.144 um. The pin lies on the
+# east edge, so it stays on the edge, and the copy is compared with the
+# grade's own abstract, so the moved pin is its only difference.
+lef-compare-negative:
+	@test -f $(LEF_GRADE) || \
+	    { echo "lef-compare-negative: FAIL $(LEF_GRADE) is missing, make views of its grade first"; exit 1; }
+	mkdir -p $(LEF_BAD)
+	awk '$$1 == "PIN" {pin = $$2} \
+	     pin == "res_tvalid" && $$1 == "RECT" && !moved { \
+	         $$3 = sprintf("%.4f", $$3 + 0.144); $$5 = sprintf("%.4f", $$5 + 0.144); moved = 1 \
+	     } \
+	     {print} \
+	     END {exit !moved}' $(LEF_GRADE) > $(LEF_BAD)/tau_moved_pin.lef
+	$(LEF_COMPARE) $(LEF_GRADE) $(LEF_BAD)/tau_moved_pin.lef > $(LEF_BAD)/compare_lef.log 2>&1; \
+	    status=$$?; grep 'compare_lef: FAIL' $(LEF_BAD)/compare_lef.log; \
+	    test $$status -ne 0 && grep -q '^compare_lef: FAIL pin res_tvalid port shapes differ' $(LEF_BAD)/compare_lef.log \
+	    && grep -q '^compare_lef: FAIL differences: 1$$' $(LEF_BAD)/compare_lef.log
+	@echo "lef-compare-negative: compare_lef failed on the moved pin res_tvalid alone"
 
 # ----------------------------------------------------------------------------
 # Picture of the final layout for the README

@@ -4,8 +4,9 @@
 # ============================================================================
 
 set mode        $::env(VIEWS_MODE)
+set grade       $::env(VIEWS_GRADE)
 set project_sdc $::env(VIEWS_MODE_SDC)
-set output      $::env(VIEWS_DIR)/tau_$mode.sdc
+set output      $::env(VIEWS_DIR)/${grade}_$mode.sdc
 
 foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIBS)] {
     read_liberty $library
@@ -91,7 +92,13 @@ proc dedent {body} {
     join [lmap line $lines {string range $line $margin end}] \n
 }
 
+# A variable that the constraints set to a number (the core period, which
+# the grade's CLK_PERIOD_PS gives) is written as its value in this session,
+# so that the file does not read the environment.
+set numbers {}
+
 proc transcribe {text insertion} {
+    global numbers
     set out {}
     set notes {}
     foreach command [commands $text] {
@@ -130,6 +137,16 @@ proc transcribe {text insertion} {
         if {[regexp {^\s*source\s} $command] || [regexp {\[at_mean_arrival\s} $command]} {
             continue
         }
+        if {[regexp {^\s*set\s+(\w+)\s+([^\s\[]+)\s*$} $command -> name value]
+            && ![catch {uplevel #0 [list subst -nocommands $value]} value]} {
+            if {[string is double -strict $value]} {
+                dict set numbers $name $value
+                continue
+            }
+        }
+        dict for {name value} $numbers {
+            regsub -all "\\\$$name\\M" $command $value command
+        }
         lappend out [port_delay $command $insertion]
     }
     lappend out {*}$notes
@@ -151,15 +168,28 @@ dict for {variable value} $insertion {
 }
 
 set constraints [regsub -all {\n{3,}} [transcribe $body $insertion] "\n\n"]
-if {[regexp -line {^[^#]*(at_mean_arrival|\{\*\}\$|^\s*source\s)} $constraints line]} {
+if {[regexp -line {^[^#]*(at_mean_arrival|\{\*\}\$|::env|^\s*source\s)} $constraints line]} {
     puts "views_sdc: FAIL the written constraints still depend on this machine: $line"
     exit 1
+}
+set defined {}
+foreach line [split $constraints \n] {
+    if {[regexp {^\s*#} $line]} continue
+    foreach {- name} [regexp -all -inline {\$([\w:]+)} $line] {
+        if {$name ni $defined} {
+            puts "views_sdc: FAIL the written constraints read \$$name before they set it: $line"
+            exit 1
+        }
+    }
+    if {[regexp {^\s*set\s+(\w+)\s} $line -> name]} {
+        lappend defined $name
+    }
 }
 
 set stream [open $output w]
 puts $stream "# [string repeat = 76]"
-puts $stream "# tau_$mode.sdc"
-puts $stream "# Constraints of the $mode mode for the tau views"
+puts $stream "# ${grade}_$mode.sdc"
+puts $stream "# Constraints of the $mode mode for the $grade views"
 puts $stream "# [string repeat = 76]"
 puts $stream ""
 puts $stream "# Written by scripts/views_sdc.tcl from [file tail $project_sdc] of the project."

@@ -5,6 +5,7 @@
 
 set corner $::env(VIEWS_CORNER)
 set views  $::env(VIEWS_DIR)
+set model  $::env(VIEWS_GRADE)_$corner
 
 # ----------------------------------------------------------------------------
 # Libraries of this corner
@@ -41,7 +42,7 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
-write_timing_model -library_name tau_$corner -cell_name tau $views/tau_$corner.lib
+write_timing_model -library_name $model -cell_name tau $views/$model.lib
 
 # The model's area is the cell area inside the block. The block takes its
 # whole outline in the chip, so the die area replaces it.
@@ -50,13 +51,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
 
-set stream [open $views/tau_$corner.lib]
-set model [read $stream]
+set stream [open $views/$model.lib]
+set text [read $stream]
 close $stream
-if {![regsub {(cell\s*\(\s*"?tau"?\s*\)\s*\{\s*area\s*:\s*)[0-9.eE+-]+} $model "\\1[format %.4f $die_area]" model]} {
-    puts "write_views: no area of the cell tau in tau_$corner.lib"
+if {![regsub {(cell\s*\(\s*"?tau"?\s*\)\s*\{\s*area\s*:\s*)[0-9.eE+-]+} $text "\\1[format %.4f $die_area]" text]} {
+    puts "write_views: no area of the cell tau in $model.lib"
     exit 1
 }
-set stream [open $views/tau_$corner.lib w]
-puts -nonewline $stream $model
+set stream [open $views/$model.lib w]
+puts -nonewline $stream $text
 close $stream
