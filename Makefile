@@ -15,7 +15,7 @@ include mk/views.mk
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
 .PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
-        path-report hold-terms ci signoff clean
+        path-report hold-terms setup-terms vt-budget ci signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -89,6 +89,28 @@ hold-terms:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_hold_terms.tcl RUN_LOG_NAME_STEM=6_hold_terms \
 	    HOLD_TERMS_REPORT=$(FLOW_REPORTS)/6_hold_terms.rpt > /dev/null
 	cat $(FLOW_REPORTS)/6_hold_terms.rpt
+
+# Terms of the setup slack of the routed layout at SS, in the functional mode
+# as sign-off times it, at both grades' core periods
+SETUP_TERMS = $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_setup_terms.tcl
+
+setup-terms:
+	CLK_PERIOD_PS=680 $(SETUP_TERMS) RUN_LOG_NAME_STEM=6_setup_terms_680 \
+	    SETUP_TERMS_REPORT=$(FLOW_REPORTS)/6_setup_terms_680.rpt > /dev/null
+	CLK_PERIOD_PS=625 $(SETUP_TERMS) RUN_LOG_NAME_STEM=6_setup_terms_625 \
+	    SETUP_TERMS_REPORT=$(FLOW_REPORTS)/6_setup_terms_625.rpt > /dev/null
+	grep -h -A6 "^== five worst" $(FLOW_REPORTS)/6_setup_terms_680.rpt $(FLOW_REPORTS)/6_setup_terms_625.rpt
+
+# Cells on failing setup paths at 625 ps by Vt, and trial swaps to LVT and
+# SLVT in memory, on the placed and on the routed layout
+VT_BUDGET = CLK_PERIOD_PS=625 $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_vt_budget.tcl
+
+vt-budget:
+	$(VT_BUDGET) RUN_LOG_NAME_STEM=3_vt_budget_625 VT_BUDGET_DB=3_place.odb \
+	    VT_BUDGET_REPORT=$(FLOW_REPORTS)/3_vt_budget_625.rpt > /dev/null
+	$(VT_BUDGET) RUN_LOG_NAME_STEM=6_vt_budget_625 VT_BUDGET_DB=6_final.odb \
+	    VT_BUDGET_REPORT=$(FLOW_REPORTS)/6_vt_budget_625.rpt > /dev/null
+	grep -h "^== \|^worst slack\|^share" $(FLOW_REPORTS)/3_vt_budget_625.rpt $(FLOW_REPORTS)/6_vt_budget_625.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

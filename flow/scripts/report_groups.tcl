@@ -39,6 +39,19 @@ foreach {corner delay count} {slow max 5 fast min 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Result stream ready
+# ----------------------------------------------------------------------------
+
+# res_tready reaches the output registers only through the enable of their
+# clock gate, which is clocked well ahead of them.
+puts $out "== max at slow from res_tready"
+with_output_to_variable paths {
+    report_checks -path_delay max -corner slow -from [get_ports res_tready] -format full_clock_expanded \
+        -fields {cap slew fanout} -digits 1
+}
+puts $out $paths
+
+# ----------------------------------------------------------------------------
 # Worst setup slack by register group
 # ----------------------------------------------------------------------------
 
