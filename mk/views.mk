@@ -256,6 +256,6 @@ lef-compare-negative:
 # Macros, pins and the cells of each unit; the supply and signal wires are left out.
 .PHONY: picture
 picture:
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/tau_layout.png LAYOUT_RESOLUTION=0.3 \
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(GRADE)_layout.png LAYOUT_RESOLUTION=0.3 \
 	    LAYOUT_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 \
 	    $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
