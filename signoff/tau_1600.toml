@@ -53,3 +53,11 @@ command = "make GRADE=tau_1600 vt-mix"
 says    = "vt_mix: FAIL slvt"
 needs   = ["build/tau_1600/flow/results/asap7/tau/1600/6_final.def"]
 
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs at the grade's period, so that its activity is the grade's.
+[power]
+workload = "test=workload +period_ns=0.625"
