@@ -117,6 +117,7 @@ vt-budget:
 # ----------------------------------------------------------------------------
 
 ci:
+	@echo "ci: grade $(GRADE), built through routing"
 	$(MAKE) test
 	$(MAKE) flow
 	$(MAKE) early
