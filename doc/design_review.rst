@@ -16,7 +16,7 @@ Findings
 The plan was worked through with concrete cases for ordinary operation, for limits, errors and
 mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
 S1 to S3 from the review of the corrected plan, T1 to T4 from the review of the final layout of
-commit 2398b8e and its records, and T5 and T6 from the review of release 1.0. Each finding below gives the failing case, its
+commit 2398b8e and its records, T5 and T6 from the review of release 1.0, and G1 to G5 from the review of the plan of the 1.6 GHz grade. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
 of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
@@ -242,6 +242,54 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Each lane has a colour of its own in the picture and its legend.
      - ``make final-image`` on the release layout, whose log counts the cells of each lane (about
        19,000 each) and fails on a unit without cells.
+     - closed
+
+   * - G1
+     - res_tready feeds the enable of the output stage's clock gate, which the tree clocks about
+       110 ps ahead of its registers, and used 292.2 ps of its 320 ps share at 680 ps. At 625 ps
+       the share is 265 ps. The first analysis of the grade covered register groups only.
+     - high
+     - Setup terms of every port path group. The gate takes the SLVT twin of its size after the
+       tree, which sets up about 26 ps sooner. A repair by Vt after routing stands ready for ends
+       that still miss and swapped no cell in the grade's layout. No budget was touched.
+     - The setup terms of release 1.1 at 625 ps (record of runs 24 to 26), the sign-off slack of
+       the port paths at 625 ps in both modes and the res_tready path of the grade's path report
+       (record of run 27).
+     - closed
+   * - G2
+     - The Vt estimate was planned against a cap of 25% for LVT and SLVT together. The cap binds
+       SLVT alone, and RVT at least 35% bounds LVT and SLVT together to 65%.
+     - medium
+     - SLVT estimated against 25% of cells, LVT and SLVT together against 65%.
+     - ``make vt-budget`` on release 1.1 (record of runs 24 to 26), the grade's Vt mix before and
+       after recovery and its group table before and after recovery (record of run 27).
+     - closed
+   * - G3
+     - Useful skew was planned within the insertion window and the skew limit only, while the
+       macros stood 5 ps above the 300 ps floor, the stream-input registers 5.7 ps inside the
+       port-register window and the spread used 46 of 60 ps.
+     - medium
+     - Skew bounded by the macro floor, the port-register window and the spread; sizing and the
+       Vt budget supply the 55 ps, and no useful skew is used.
+     - The grade's clock check (insertion, spread, port-register window) and its group table
+       (record of run 27); run 25, whose tree broke the floor and the window, in the record of
+       runs 24 to 26.
+     - closed
+   * - G4
+     - The grade's limits kept 4 and 3 mW per active macro, given for 1.47 GHz, where a macro
+       draws 680/625 of that at 625 ps.
+     - low
+     - 4.36 and 3.27 mW per active macro in the grade's limits.
+     - Sign-off power and IR drop of the grade (record of run 27).
+     - closed
+   * - G5
+     - The constraints bounded crossings and reset inputs by a figure of 680 ps, which would pass
+       unchanged at 625 ps, and the limits' header claimed checks that only the project's own
+       scripts make.
+     - low
+     - The grade's limits bound the longest set_max_delay at 0.625 ns, and the constraints take
+       every period-based figure from the grade's period.
+     - The grade's constrained and sdc checks, and its own clock and Vt checks (record of run 27).
      - closed
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of

@@ -543,3 +543,125 @@ checks of run 22).
 
 The limits are at most 25% SLVT and at least 35% RVT, counted over the 76,217 placed cells without
 taps, fill and macros.
+
+1.6 GHz grade
+=============
+
+The grade ``tau_1600`` runs clk at 625 ps at SS and takes the same place in the chip as ``tau``.
+Its outline, pins, pin order, pin shapes and macros are those above: ``make lef-compare`` finds
+the two LEF abstracts equal in macro, size, origin, the 709 pins in order with their direction and
+use, and the 732 pin shapes, and only the obstructions differ (run 27). Its views are written into
+build/tau_1600/views. tau.gds, tau.lef, tau.v and the SPEF files keep their names, and the timing
+views and the stand-alone SDC carry the grade's name (tau_1600_slow.lib, tau_1600_typical.lib,
+tau_1600_fast.lib, tau_1600_func.sdc, tau_1600_shift.sdc). The cell in every view is ``tau``. The
+figures of this section come from run 27 (record "Runs 27 to 30: sign-off of both grades"), whose
+layout the grade's later runs reproduce.
+
+The grade's clock figures are listed below (final report, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - clk, SS
+     - clk, FF
+     - clk_csr, SS
+     - clk_csr, FF
+   * - Insertion, min to max (ps)
+     - 303.0 to 345.3
+     - 163.9 to 192.8
+     - 132.5 to 133.8
+     - 70.2 to 71.8
+   * - Mean arrival at the registers (ps)
+     - 322.2
+     - 178.5
+     - 133.2
+     - 71.1
+   * - Macro clock pins (ps)
+     - 303.0 to 326.2
+     - 168.7 to 182.5
+     -
+     -
+   * - Spread (ps)
+     - 42.3
+     - 28.9
+     - 1.3
+     - 1.6
+   * - Port registers from the mean (ps)
+     - -16.1 to +15.7
+     - -14.6 to +9.9
+     - -0.7 to +0.6
+     - -0.9 to +0.7
+
+Sign-off measured 38.6 ps of clock skew, 16.2 ps of port skew and a mean clk arrival of 324.7 ps
+at SS and 180.4 ps at FF. The top balances its clk sinks that talk to the grade against 322.2 ps
+at SS and 178.5 ps at FF, 11.2 and 5.0 ps earlier than for ``tau``, and its clk_csr sinks against
+133.2 and 71.1 ps. The delivered tau_1600_func.sdc counts its delays from the register
+u_lane[0].u_layer1.operand[28] (clk at 294.0 ps early and 350.4 ps late at SS).
+
+The port budgets stay in absolute time, so each share of the period is 55 ps smaller than in
+``tau``. The worst setup path of each port group at SS is listed below (``make setup-terms``,
+project constraints, 6_setup_terms_625.rpt of run 27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Port group
+     - Worst path end
+     - Share (ps)
+     - Used (ps)
+     - Slack (ps)
+   * - Stream inputs
+     - u_hist_in.input_data_q[71]
+     - 335
+     - 253.2
+     - +81.8
+   * - hist_tready, cand_tready
+     - hist_tready
+     - 335
+     - 273.8
+     - +61.2
+   * - Descriptor inputs
+     - u_desc_in.input_valid_q
+     - 305
+     - 220.1
+     - +84.9
+   * - desc_ready
+     - desc_ready
+     - 305
+     - 254.7
+     - +50.3
+   * - res_tready
+     - u_result_out.spare_valid_q
+     - 265
+     - 260.5
+     - +4.5
+   * - Result outputs
+     - res_tvalid
+     - 265
+     - 228.2
+     - +36.8
+   * - Register port inputs, outputs (clk_csr)
+     - hold_data_q[1], csr_rdata[19]
+     - 1480
+     - 162.5, 249.3
+     - +1317.5, +1230.7
+   * - scan_in, scan_out (100 ps budget)
+     - u_hist_in.input_data_q[17], scan_out[9]
+     - 505
+     - 396.8, 487.9
+     - +108.2, +17.1
+
+res_tready feeds the enable of the result registers' clock gate, which the grade builds as an
+SLVT ICGx4 so that the enable sets up in about 40 ps at SS. Its worst path now ends at the spare
+flag register behind three hold buffers, and the gate's enable keeps +17.5 ps. Sign-off reads the
+res_tready path at +6.3 ps and the outputs at +40.2 ps or more at SS, since it credits the clock
+path that the reference register shares.
+
+Each active macro counts 4.36 mW (256x128) and 3.27 mW (64x256) in the grade's power and IR drop,
+680/625 of the figures of ``tau``. The static drop is 1.45% on VDD and 1.36% on VSS, fed at the M9
+supply pins, and the workload run at 625 ps takes 168.5 mW at TT, 103.9 mW of it in the macros.
+The Vt mix after recovery is 90.1% RVT, 6.7% LVT and 3.2% SLVT of 77,514 cells, with 61.9 uW of
+cell leakage at TT (95.7 uW before recovery).

@@ -34,7 +34,7 @@ The main figures are listed below.
    * - Parameter
      - Value
    * - Core clock, ``clk``
-     - 680 ps (1.47 GHz) at SS
+     - 680 ps (1.47 GHz) at SS in grade ``tau``, 625 ps (1.6 GHz) in grade ``tau_1600``
    * - Register clock, ``clk_csr``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
    * - Candidate lanes
@@ -51,6 +51,43 @@ The main figures are listed below.
      - 271.782 x 181.17 um
    * - Core
      - 265.302 x 176.85 um, from (3.24, 2.16) um
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, outline, pins, pin order and macros.
+Each is a drop-in for the other in the chip, and each has its own sign-off configuration, build
+folder and views. The differences between them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``tau``
+     - ``tau_1600``
+   * - clk period at SS
+     - 680 ps (1.47 GHz)
+     - 625 ps (1.6 GHz)
+   * - Bound of the crossings and reset inputs (set_max_delay)
+     - 680 ps
+     - 625 ps
+   * - Power of each active macro, 256x128 and 64x256
+     - 4.0 and 3.0 mW
+     - 4.36 and 3.27 mW
+   * - Build folder, flow variant
+     - build/, base
+     - build/tau_1600/, 1600
+   * - Timing views and stand-alone SDC
+     - tau_slow.lib, tau_func.sdc and their kin
+     - tau_1600_slow.lib, tau_1600_func.sdc and their kin
+
+The port budgets stay in absolute time in both grades (270, 300 and 340 ps, 1.0 ns on the register
+port), as do the uncertainty, the derates, the shift mode, the clock insertion window and skew, the
+port-register window and the Vt mix. The constraints take the core period from ``CLK_PERIOD_PS``
+(680 ps where it is not set), and every period-based figure follows it. The grade's layout differs
+in its synthesis at 625 ps, an SLVT clock gate on the result registers, whose enable res_tready
+drives, and a clock schedule with the macros and the stream-input registers nearer the mean.
 
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the
@@ -567,7 +604,7 @@ The clocks are listed below with their modes. The two clocks are asynchronous in
      - shift
      - Uncertainty
    * - clk
-     - 680 ps
+     - 680 ps (625 ps in ``tau_1600``)
      - 10 ns
      - 20 ps setup, 8 ps hold
    * - clk_csr
@@ -608,6 +645,10 @@ the clock path below the last shared buffer.
 
 A stage therefore holds about 480 ps of logic, which is about 16 gate levels of RVT cells at SS
 (about 30 ps a level with average load and wire).
+
+At 625 ps in ``tau_1600`` the same stages hold about 428 ps. The RTL is the same, so the 55 ps
+come from LVT and SLVT cells on the longest paths and from sizing, within the Vt mix of the
+specification (record "Runs 24 to 26: the 1.6 GHz grade, findings and first layouts").
 
 Port budgets
 ------------

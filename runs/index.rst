@@ -246,3 +246,75 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 12,961
      - r12_release
+   * - 24
+     - da88c0a, grade ``tau_1600`` at 625 ps, the flow of release 1.1
+     - routing; the Vt recovery stopped on a miss
+     - -1.3
+     - n/a
+     - n/a
+     - 3
+     - 0
+     - 13,052
+     - r13_grade_plan
+   * - 25
+     - grade at 625 ps, SLVT gate on the res_tready enable, routed repair by Vt, from run 24's
+       placement
+     - final; clock windows missed
+     - +9.2
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 13,016
+     - r13_grade_plan
+   * - 26
+     - grade at 625 ps, macros and stream inputs nearer the mean, from run 24's placement
+     - final
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r13_grade_plan
+   * - 27
+     - a7b6845, grade ``tau_1600``, the flow of run 26
+     - whole sign-off from a clean checkout (``--record``), SIGNOFF FAIL on the power check's
+       workload period; power and IR drop passed alone after b497ad5
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r14_grade_signoff
+   * - 28
+     - 54a1a66, grade ``tau``
+     - final; 6_final.def byte-identical to run 23's
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r14_grade_signoff
+   * - 29
+     - b497ad5, grade ``tau_1600``
+     - whole sign-off from a clean checkout (``--record``), SIGNOFF PASS, record written
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r14_grade_signoff
+   * - 30
+     - b497ad5, grade ``tau``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, record 17 of 17
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r14_grade_signoff

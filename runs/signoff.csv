@@ -14,3 +14,18 @@ tau,setup_slack_ns,0.01637
 tau,synth_cells,67331
 tau,timed_endpoints,78646
 tau,wire_length_um,574553
+tau_1600,bench_cycles,179721
+tau_1600,bench_throughput_pct,99.91
+tau_1600,cell_area_um2,12875.3
+tau_1600,core_area_um2,46918.7
+tau_1600,die_area_um2,49238.7
+tau_1600,excepted_endpoints,352
+tau_1600,exceptions,14
+tau_1600,hold_slack_ns,0.004896
+tau_1600,max_delays_ns,0.625
+tau_1600,period_ns,0.625
+tau_1600,power_mw,168.527
+tau_1600,setup_slack_ns,0.006286
+tau_1600,synth_cells,69585
+tau_1600,timed_endpoints,78646
+tau_1600,wire_length_um,566534
