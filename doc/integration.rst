@@ -550,7 +550,8 @@ taps, fill and macros.
 The grade ``tau_1600`` runs clk at 625 ps at SS and takes the same place in the chip as ``tau``.
 Its outline, pins, pin order, pin shapes and macros are those above: ``make lef-compare`` finds
 the two LEF abstracts equal in macro, size, origin, the 709 pins in order with their direction and
-use, and the 732 pin shapes, and only the obstructions differ (run 27). Its views are written into
+use, and the 732 pin shapes, and only the obstructions differ (run 27, and again on the release
+abstracts of runs 31 and 32). Its views are written into
 build/tau_1600/views. tau.gds, tau.lef, tau.v and the SPEF files keep their names, and the timing
 views and the stand-alone SDC carry the grade's name (tau_1600_slow.lib, tau_1600_typical.lib,
 tau_1600_fast.lib, tau_1600_func.sdc, tau_1600_shift.sdc). The cell in every view is ``tau``. The

@@ -318,3 +318,24 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 12,961
      - r14_grade_signoff
+   * - 31
+     - 8812b3a (release 1.2), grade ``tau``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r15_release
+   * - 32
+     - 8812b3a (release 1.2), grade ``tau_1600``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r15_release
