@@ -4,7 +4,7 @@
 # ============================================================================
 
 PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 # ----------------------------------------------------------------------------
 # Tools
