@@ -57,7 +57,7 @@ equiv_run = $(EQUIV_SCRIPTS)/run.sh $(1) $(2) $(EQUIV_REFERENCE) $(EQUIV_STAGES)
 # leaves the comparison, and scan_en is held low by the job.
 $(EQUIV_REFERENCE): $(SYNTH_SOURCES) $(PROJECT_ROOT)/tools/equiv.mk
 	mkdir -p $(@D)
-	$(SYNTH_EXE) ref --top tau $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top tau $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
 	    --findings $(@D)/findings.txt -o $@ $(SYNTH_SOURCES) > $(@D)/ref.log 2>&1 \
 	    || (cat $(@D)/ref.log; rm -f $@; exit 1)
 

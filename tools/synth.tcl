@@ -42,7 +42,12 @@ set_dont_use {
 # ----------------------------------------------------------------------------
 
 set_thread_count 4
-read_rtl -top tau {*}$sources
+# RTL_DEFINES holds NAME=VALUE words, such as the lane count of a derivative.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top tau {*}$defines {*}$sources
 set_reset_inputs {rst_n rst_csr_n}
 
 # Registers keep their names, polarity and number, so that the sign-off
