@@ -3,8 +3,14 @@
 // Target attention unit, top level
 // ============================================================================
 
+// The lane count comes from the define TAU_LANES where a configuration sets
+// it (four in the derivative tau_l4) and is 3 without it.
 module tau #(
+`ifdef TAU_LANES
+  parameter int LANES = `TAU_LANES
+`else
   parameter int LANES = 3
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
