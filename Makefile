@@ -5,8 +5,8 @@
 
 # Synthesis and layout stages (synth, floorplan, place, cts, route, final),
 # equivalence (equiv), the own checks after sign-off (own-checks) and the
-# hand-off views (views), for the speed grade that GRADE names
-include mk/grade.mk
+# hand-off views (views), for the configuration that CONFIG names
+include mk/configs.mk
 include tools/tools.mk
 include tools/equiv.mk
 include mk/own_checks.mk
@@ -117,7 +117,7 @@ vt-budget:
 # ----------------------------------------------------------------------------
 
 ci:
-	@echo "ci: grade $(GRADE), built through routing"
+	@echo "ci: configuration $(CONFIG), built through routing"
 	$(MAKE) test
 	$(MAKE) flow
 	$(MAKE) early
@@ -154,4 +154,4 @@ signoff:
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,flow eq own scan views) build/signoff/$(GRADE)
+	rm -rf $(addprefix $(BUILD_ROOT)/,flow eq own scan views) build/signoff/$(CONFIG)

@@ -160,10 +160,14 @@ export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_post.tcl
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Other configurations
 # ----------------------------------------------------------------------------
 
-# The 1.6 GHz grade is flow variant 1600, with settings of its own.
+# The 1.6 GHz grade is flow variant 1600 and the four-lane derivative flow
+# variant l4, each with settings of its own.
 ifeq ($(FLOW_VARIANT),1600)
 include $(PROJECT_ROOT)/flow/grade_1600.mk
+endif
+ifeq ($(FLOW_VARIANT),l4)
+include $(PROJECT_ROOT)/flow/derivative_l4.mk
 endif

@@ -1,27 +1,41 @@
 # ============================================================================
-# grade.mk
-# Speed grades of the tau block
+# configs.mk
+# Configurations of the tau block
 # ============================================================================
 
-# GRADE names the sign-off configuration. The 1.47 GHz grade (tau) builds
-# under build/ as before, and the 1.6 GHz grade (tau_1600) under a folder and
-# flow variant of its own, so both can build side by side from one checkout.
-GRADE ?= tau
+# CONFIG names the sign-off configuration: the speed grades tau (1.47 GHz)
+# and tau_1600 (1.6 GHz), and the four-lane derivative tau_l4 (1.47 GHz).
+# tau builds under build/ as before, and each other configuration under a
+# folder and flow variant of its own, so that all build side by side from
+# one checkout.
+CONFIG ?= tau
 
-ifeq ($(GRADE),tau)
+ifeq ($(CONFIG),tau)
 BUILD_ROOT   = build
 FLOW_VARIANT = base
-else ifeq ($(GRADE),tau_1600)
+else ifeq ($(CONFIG),tau_1600)
 BUILD_ROOT   = build/tau_1600
 FLOW_VARIANT = 1600
+else ifeq ($(CONFIG),tau_l4)
+BUILD_ROOT   = build/tau_l4
+FLOW_VARIANT = l4
 else
-$(error unknown grade $(GRADE), expected tau or tau_1600)
+$(error unknown configuration $(CONFIG), expected tau, tau_1600 or tau_l4)
 endif
 
 # The constraints read the core period from CLK_PERIOD_PS and take 680 ps
 # without it.
-ifeq ($(GRADE),tau_1600)
+ifeq ($(CONFIG),tau_1600)
 export CLK_PERIOD_PS = 625
 endif
 
-SIGNOFF_CONFIG = signoff/$(GRADE).toml
+# The lane count reaches the RTL through the define TAU_LANES, which the
+# derivative's design description sets as well. The top takes 3 lanes
+# where it is undefined.
+ifeq ($(CONFIG),tau_l4)
+export RTL_DEFINES = TAU_LANES=4
+else
+export RTL_DEFINES =
+endif
+
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml

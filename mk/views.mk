@@ -17,16 +17,16 @@ VIEWS_MODES     = func shift
 # Vt reports keep its name. The timing views and the stand-alone constraints
 # carry the grade's name (tau_slow.lib, tau_1600_slow.lib), so that the top
 # can hold both grades' timing side by side.
-VIEWS_GRADE     = $(GRADE)
+VIEWS_CONFIG     = $(CONFIG)
 
 VIEWS_ODB     = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 VIEWS_RUN     = $(FLOW_MAKE) run LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
-                VIEWS_GRADE=$(VIEWS_GRADE)
+                VIEWS_CONFIG=$(VIEWS_CONFIG)
 
 VIEWS = $(addprefix $(VIEWS_DIR)/,tau.gds tau.lef tau.v \
-          $(foreach mode,$(VIEWS_MODES),$(VIEWS_GRADE)_$(mode).sdc) \
-          $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_GRADE)_$(corner).lib tau_$(corner).spef) \
+          $(foreach mode,$(VIEWS_MODES),$(VIEWS_CONFIG)_$(mode).sdc) \
+          $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CONFIG)_$(corner).lib tau_$(corner).spef) \
           tau_vt_before_recovery.rpt tau_vt_after_recovery.rpt)
 
 .PHONY: views
@@ -49,7 +49,7 @@ $(VIEWS_DIR)/func_views.sdc: $(VIEWS_FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(VIEWS_GRADE)_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
+$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
                                                          $(VIEWS_SCRIPTS)/write_views.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	    VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/func_views.sdc > /dev/null \
@@ -69,7 +69,7 @@ $(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_l
 
 # The port delays are measured against the routed tree at SS, with the slow
 # corner's parasitics.
-$(VIEWS_DIR)/$(VIEWS_GRADE)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
+$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
                                    $(PROJECT_ROOT)/scripts/views_sdc.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
 	    VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef > /dev/null \
@@ -109,8 +109,8 @@ VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 VIEWS_SLOW_LIBERTY = $(EQUIV_LIBERTY)
 VIEWS_BUFFER_LIB   = $(foreach file,$(EQUIV_LIBERTY),$(if $(findstring _INVBUF_RVT_SS_,$(file)),$(file)))
 
-VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS) VIEWS_GRADE=$(VIEWS_GRADE)
-VIEWS_LIMITS    = $(PROJECT_ROOT)/signoff/$(GRADE).limits.toml
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS) VIEWS_CONFIG=$(VIEWS_CONFIG)
+VIEWS_LIMITS    = $(PROJECT_ROOT)/signoff/$(CONFIG).limits.toml
 
 .PHONY: views-check views-check-abstract views-check-timing views-check-gds views-check-arcs \
         views-check-corners views-check-negative
@@ -145,12 +145,12 @@ views-check-gds: $(VIEWS)
 # Port arcs of the SS model against the budgets, beside the netlist's slacks
 views-check-arcs: views-check-timing
 	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_LIMITS) \
-	    --model $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
+	    --model $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_CONFIG)_func.sdc \
 	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
 
 # Clock-to-output and hold arcs of the three timing views, which must each
 # hold the delays of their own corner
-VIEWS_CORNER_ARGS = $(foreach corner,$(VIEWS_CORNERS),--$(corner) $(VIEWS_DIR)/$(VIEWS_GRADE)_$(corner).lib)
+VIEWS_CORNER_ARGS = $(foreach corner,$(VIEWS_CORNERS),--$(corner) $(VIEWS_DIR)/$(VIEWS_CONFIG)_$(corner).lib)
 
 views-check-corners: $(VIEWS)
 	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py $(VIEWS_CORNER_ARGS)
@@ -175,17 +175,17 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	awk '/^  OBS/{obstruction=1} obstruction && /LAYER/{skip=($$2=="M8")} /^ *END/{skip=0} !(obstruction && skip)' \
 	    $(VIEWS_DIR)/tau.lef > $(VIEWS_BAD)/tau.lef
 	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(VIEWS_BAD)/tau.lef \
-	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
+	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib \
 	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lef.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lef.log && test $$status -ne 0
 	sed '/pin("hist_tdata\[5\]")/,/direction/s/direction : input/direction : output/' \
-	    $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib > $(VIEWS_BAD)/$(VIEWS_GRADE)_slow.lib
-	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LIBERTY=$(VIEWS_BAD)/$(VIEWS_GRADE)_slow.lib \
+	    $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib > $(VIEWS_BAD)/$(VIEWS_CONFIG)_slow.lib
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LIBERTY=$(VIEWS_BAD)/$(VIEWS_CONFIG)_slow.lib \
 	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lib.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lib.log && test $$status -ne 0
-	sed 's/-period $(VIEWS_PERIOD_PS) /-period $(VIEWS_SHORT_PS) /' $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
-	    > $(VIEWS_BAD)/$(VIEWS_GRADE)_func.sdc
-	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_CHECK_SDC=$(VIEWS_BAD)/$(VIEWS_GRADE)_func.sdc \
+	sed 's/-period $(VIEWS_PERIOD_PS) /-period $(VIEWS_SHORT_PS) /' $(VIEWS_DIR)/$(VIEWS_CONFIG)_func.sdc \
+	    > $(VIEWS_BAD)/$(VIEWS_CONFIG)_func.sdc
+	$(VIEWS_CHECK_ENV) VIEWS_LIBERTY="$(VIEWS_SLOW_LIBERTY)" VIEWS_CHECK_SDC=$(VIEWS_BAD)/$(VIEWS_CONFIG)_func.sdc \
 	    VIEWS_PORTS=$(VIEWS_BAD)/ports.txt \
 	    sta -exit -threads 4 $(PROJECT_ROOT)/scripts/views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/timing.log && test $$status -ne 0
@@ -195,16 +195,16 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	    --layer-map $(VIEWS_LAYER_MAP) > $(VIEWS_BAD)/gds.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/gds.log && test $$status -ne 0
 	sed '/name *= *"hist_\*"/,/output_ns/s/input_ns *= *\[0.0, 0.270\]/input_ns  = [0.0, 0.650]/' \
-	    $(VIEWS_LIMITS) > $(VIEWS_BAD)/$(GRADE).limits.toml
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/$(GRADE).limits.toml \
-	    --model $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_GRADE)_func.sdc \
+	    $(VIEWS_LIMITS) > $(VIEWS_BAD)/$(CONFIG).limits.toml
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/$(CONFIG).limits.toml \
+	    --model $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_CONFIG)_func.sdc \
 	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs \
 	    > $(VIEWS_BAD)/arcs.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/arcs.log && test $$status -ne 0
-	sed 's/$(VIEWS_GRADE)_slow/$(VIEWS_GRADE)_fast/' $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
-	    > $(VIEWS_BAD)/$(VIEWS_GRADE)_fast.lib
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py --slow $(VIEWS_DIR)/$(VIEWS_GRADE)_slow.lib \
-	    --typical $(VIEWS_DIR)/$(VIEWS_GRADE)_typical.lib --fast $(VIEWS_BAD)/$(VIEWS_GRADE)_fast.lib \
+	sed 's/$(VIEWS_CONFIG)_slow/$(VIEWS_CONFIG)_fast/' $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib \
+	    > $(VIEWS_BAD)/$(VIEWS_CONFIG)_fast.lib
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_corners.py --slow $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib \
+	    --typical $(VIEWS_DIR)/$(VIEWS_CONFIG)_typical.lib --fast $(VIEWS_BAD)/$(VIEWS_CONFIG)_fast.lib \
 	    > $(VIEWS_BAD)/corners.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/corners.log && test $$status -ne 0
 	@echo "views-check-negative: every read-back failed on its faulty view"
@@ -218,32 +218,32 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 # differ. Each grade's abstract comes from its own views target, which these
 # rules do not run.
 LEF_REFERENCE ?= $(PROJECT_ROOT)/build/views/tau.lef
-LEF_GRADE     ?= $(PROJECT_ROOT)/build/tau_1600/views/tau.lef
-LEF_BAD        = $(dir $(LEF_GRADE))check/bad
+LEF_OTHER     ?= $(PROJECT_ROOT)/build/tau_1600/views/tau.lef
+LEF_BAD        = $(dir $(LEF_OTHER))check/bad
 LEF_COMPARE    = python3 $(PROJECT_ROOT)/scripts/compare_lef.py
 
 .PHONY: lef-compare lef-compare-negative
 
 lef-compare:
-	@for file in $(LEF_REFERENCE) $(LEF_GRADE); do \
+	@for file in $(LEF_REFERENCE) $(LEF_OTHER); do \
 	    test -f $$file || { echo "lef-compare: FAIL $$file is missing, make views of its grade first"; exit 1; }; \
 	done
-	$(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_GRADE)
+	$(LEF_COMPARE) $(LEF_REFERENCE) $(LEF_OTHER)
 
 # The faulty copy has res_tvalid moved up by 0.144 um. The pin lies on the
 # east edge, so it stays on the edge, and the copy is compared with the
 # grade's own abstract, so the moved pin is its only difference.
 lef-compare-negative:
-	@test -f $(LEF_GRADE) || \
-	    { echo "lef-compare-negative: FAIL $(LEF_GRADE) is missing, make views of its grade first"; exit 1; }
+	@test -f $(LEF_OTHER) || \
+	    { echo "lef-compare-negative: FAIL $(LEF_OTHER) is missing, make views of its grade first"; exit 1; }
 	mkdir -p $(LEF_BAD)
 	awk '$$1 == "PIN" {pin = $$2} \
 	     pin == "res_tvalid" && $$1 == "RECT" && !moved { \
 	         $$3 = sprintf("%.4f", $$3 + 0.144); $$5 = sprintf("%.4f", $$5 + 0.144); moved = 1 \
 	     } \
 	     {print} \
-	     END {exit !moved}' $(LEF_GRADE) > $(LEF_BAD)/tau_moved_pin.lef
-	$(LEF_COMPARE) $(LEF_GRADE) $(LEF_BAD)/tau_moved_pin.lef > $(LEF_BAD)/compare_lef.log 2>&1; \
+	     END {exit !moved}' $(LEF_OTHER) > $(LEF_BAD)/tau_moved_pin.lef
+	$(LEF_COMPARE) $(LEF_OTHER) $(LEF_BAD)/tau_moved_pin.lef > $(LEF_BAD)/compare_lef.log 2>&1; \
 	    status=$$?; grep 'compare_lef: FAIL' $(LEF_BAD)/compare_lef.log; \
 	    test $$status -ne 0 && grep -q '^compare_lef: FAIL pin res_tvalid port shapes differ' $(LEF_BAD)/compare_lef.log \
 	    && grep -q '^compare_lef: FAIL differences: 1$$' $(LEF_BAD)/compare_lef.log
@@ -256,6 +256,6 @@ lef-compare-negative:
 # Macros, pins and the cells of each unit; the supply and signal wires are left out.
 .PHONY: picture
 picture:
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(GRADE)_layout.png LAYOUT_RESOLUTION=0.3 \
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(CONFIG)_layout.png LAYOUT_RESOLUTION=0.3 \
 	    LAYOUT_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 \
 	    $(PROJECT_ROOT)/flow/scripts/layout_image.tcl

@@ -4,7 +4,7 @@
 # ============================================================================
 
 set views     $::env(VIEWS_DIR)
-set grade     $::env(VIEWS_GRADE)
+set grade     $::env(VIEWS_CONFIG)
 set lef_file  [expr {[info exists ::env(VIEWS_CHECK_LEF)] ? $::env(VIEWS_CHECK_LEF) : "$views/tau.lef"}]
 set lib_files [expr {[info exists ::env(VIEWS_CHECK_LIBERTY)] ? $::env(VIEWS_CHECK_LIBERTY) :
                      [lmap corner {slow typical fast} {string cat $views/${grade}_$corner.lib}]}]

@@ -4,7 +4,7 @@
 # ============================================================================
 
 set mode        $::env(VIEWS_MODE)
-set grade       $::env(VIEWS_GRADE)
+set grade       $::env(VIEWS_CONFIG)
 set project_sdc $::env(VIEWS_MODE_SDC)
 set output      $::env(VIEWS_DIR)/${grade}_$mode.sdc
 

@@ -5,7 +5,7 @@
 
 set views     $::env(VIEWS_DIR)
 set tolerance [expr {[info exists ::env(VIEWS_TOLERANCE)] ? $::env(VIEWS_TOLERANCE) : 1.0}]
-set sdc       [expr {[info exists ::env(VIEWS_CHECK_SDC)] ? $::env(VIEWS_CHECK_SDC) : "$views/$::env(VIEWS_GRADE)_func.sdc"}]
+set sdc       [expr {[info exists ::env(VIEWS_CHECK_SDC)] ? $::env(VIEWS_CHECK_SDC) : "$views/$::env(VIEWS_CONFIG)_func.sdc"}]
 
 proc stop {message} {
     puts "views_timing: FAIL $message"

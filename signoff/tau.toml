@@ -4,6 +4,7 @@
 # ============================================================================
 
 include = ["signoff/tau.limits.toml", "signoff/tau_block.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/flow/synth/tau.v"

@@ -4,6 +4,7 @@
 # ============================================================================
 
 include = ["signoff/tau_1600.limits.toml", "signoff/tau_block.toml"]
+design  = "design.json"
 
 [files]
 synth = "build/tau_1600/flow/synth/tau.v"
@@ -31,8 +32,8 @@ vars = { CLK_PERIOD_PS = "625" }
 # Clock arrivals, one port register behind a delay cell in the final layout
 [[fault]]
 name    = "late_port_register"
-build   = "make GRADE=tau_1600 late-clock-report LATE_CLOCK_DIR=build/tau_1600/flow/reports/asap7/tau/1600"
-command = "make GRADE=tau_1600 clock-check"
+build   = "make CONFIG=tau_1600 late-clock-report LATE_CLOCK_DIR=build/tau_1600/flow/reports/asap7/tau/1600"
+command = "make CONFIG=tau_1600 clock-check"
 says    = "FAIL  clk port registers at slow"
 needs   = ["build/tau_1600/flow/results/asap7/tau/1600/6_final.odb", "build/tau_1600/flow/results/asap7/tau/1600/6_final.spef"]
 
@@ -40,7 +41,7 @@ needs   = ["build/tau_1600/flow/results/asap7/tau/1600/6_final.odb", "build/tau_
 [[fault]]
 name    = "result_pin_west"
 build   = "python3 tests/faults/damage_def.py pin-west build/tau_1600/flow/results/asap7/tau/1600/3_place.def res_tvalid"
-command = "make GRADE=tau_1600 layout-check"
+command = "make CONFIG=tau_1600 layout-check"
 says    = "res_tvalid on W, wanted E"
 needs   = ["build/tau_1600/flow/results/asap7/tau/1600/3_place.def", "build/tau_1600/flow/results/asap7/tau/1600/scan_chains.txt",
            "build/tau_1600/flow/results/asap7/tau/1600/scan_chains_placed.txt"]
@@ -49,7 +50,7 @@ needs   = ["build/tau_1600/flow/results/asap7/tau/1600/3_place.def", "build/tau_
 [[fault]]
 name    = "half_slvt"
 build   = "python3 tests/faults/damage_def.py slvt build/tau_1600/flow/results/asap7/tau/1600/6_final.def"
-command = "make GRADE=tau_1600 vt-mix"
+command = "make CONFIG=tau_1600 vt-mix"
 says    = "vt_mix: FAIL slvt"
 needs   = ["build/tau_1600/flow/results/asap7/tau/1600/6_final.def"]
 

@@ -1,9 +1,7 @@
 # ============================================================================
 # tau_block.toml
-# Sign-off settings shared by both speed grades
+# Sign-off settings shared by every configuration of the block
 # ============================================================================
-
-design = "design.json"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

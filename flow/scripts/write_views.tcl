@@ -5,7 +5,7 @@
 
 set corner $::env(VIEWS_CORNER)
 set views  $::env(VIEWS_DIR)
-set model  $::env(VIEWS_GRADE)_$corner
+set model  $::env(VIEWS_CONFIG)_$corner
 
 # ----------------------------------------------------------------------------
 # Libraries of this corner
