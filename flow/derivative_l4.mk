@@ -9,8 +9,13 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline of the first placement, from the plan's estimate: a core of
-# 281.016 x 187.11 um (5,204 sites, 693 rows), 3.24 um and 2.16 um inside
-# the die, as in the block.
-export DIE_AREA  = 0 0 287.496 191.43
-export CORE_AREA = 3.24 2.16 284.256 189.27
+# Die 1.5 wide to 1 high and fixed at 63% utilization of the first placement,
+# as for the block. The first placement at LANES = 4, on the plan's estimate
+# of a 281.016 x 187.11 um core, holds 15,823.5 um2 of standard cells (92,471
+# cells, scan flops and placement repair included) and 206.2 um2 of taps, and
+# the macros cover 17,157 um2. 63% asks for a core of 52,677 um2, or 281.1 x
+# 187.4 um at 1.5 to 1. Rounded up to 695 rows of 0.27 um and 5,206 sites of
+# 0.054 um, the core is 281.124 x 187.65 um, 3.24 um and 2.16 um inside the
+# die.
+export DIE_AREA  = 0 0 287.604 191.97
+export CORE_AREA = 3.24 2.16 284.364 189.81
