@@ -15,7 +15,7 @@ include mk/views.mk
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
 .PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
-        path-report hold-terms setup-terms vt-budget ci signoff clean
+        path-report hold-terms setup-terms vt-budget ci ci-layout signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -46,7 +46,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 layout-check:
-	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS=$(FLOW_CONFIG) \
+	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
 	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains_placed.txt \
 	    openroad -exit -no_init scripts/check_layout.tcl
 
@@ -116,9 +116,17 @@ vt-budget:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The released block and the four-lane derivative are built through routing,
+# and the derivative's bench runs beside the block's tests.
+CI_CONFIGS = tau tau_l4
+
 ci:
-	@echo "ci: configuration $(CONFIG), built through routing"
+	@echo "ci: configurations $(CI_CONFIGS) built through routing"
 	$(MAKE) test
+	$(MAKE) CONFIG=tau_l4 bench
+	for config in $(CI_CONFIGS); do $(MAKE) CONFIG=$$config ci-layout || exit 1; done
+
+ci-layout:
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) layout-check

@@ -13,12 +13,15 @@ CONFIG ?= tau
 ifeq ($(CONFIG),tau)
 BUILD_ROOT   = build
 FLOW_VARIANT = base
+FLOW_VARIANT_SETTINGS =
 else ifeq ($(CONFIG),tau_1600)
 BUILD_ROOT   = build/tau_1600
 FLOW_VARIANT = 1600
+FLOW_VARIANT_SETTINGS = flow/grade_1600.mk
 else ifeq ($(CONFIG),tau_l4)
 BUILD_ROOT   = build/tau_l4
 FLOW_VARIANT = l4
+FLOW_VARIANT_SETTINGS = flow/derivative_l4.mk
 else
 $(error unknown configuration $(CONFIG), expected tau, tau_1600 or tau_l4)
 endif

@@ -132,10 +132,10 @@ if { $break_run } {
 # Flow settings
 # ----------------------------------------------------------------------------
 
-# Plain "export NAME = value" lines of the flow's config.mk, then the
-# platform's defaults
+# Plain "export NAME = value" lines of the flow's settings files, the first
+# setting of a name holding, then the platform's defaults
 set flow_settings [dict create]
-foreach file [list [setting LAYOUT_SETTINGS ""] $platform/config.mk] {
+foreach file [concat [setting LAYOUT_SETTINGS ""] $platform/config.mk] {
   if { $file == "" } {
     continue
   }
