@@ -14,7 +14,8 @@ include mk/views.mk
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
-.PHONY: test bench flow early layout-check routed-check flow-gate clock-check scan-shift scan-shift-negative \
+.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative \
+        clock-check scan-shift scan-shift-negative \
         path-report hold-terms setup-terms vt-budget ci ci-layout signoff clean
 
 # ----------------------------------------------------------------------------
@@ -55,6 +56,33 @@ routed-check:
 
 flow-gate:
 	python3 scripts/flow_gate.py $(FLOW_LOGS) --pending signoff/pending
+
+# Cells, area, box and side of each lane in a placed database. A share
+# below LANE_SPREAD_MIN_SHARE (percent), where set, fails.
+LANE_SPREAD_DB ?= 3_place.odb
+LANE_SPREAD     = $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/lane_spread.tcl
+
+lane-spread:
+	rm -f $(FLOW_REPORTS)/3_lane_spread.rpt
+	$(LANE_SPREAD) RUN_LOG_NAME_STEM=3_lane_spread LANE_SPREAD_DB=$(LANE_SPREAD_DB) \
+	    LANE_SPREAD_REPORT=$(FLOW_REPORTS)/3_lane_spread.rpt > /dev/null; \
+	    status=$$?; grep -h "^lane_spread: \(lane\|PASS\|FAIL\)" $(FLOW_REPORTS)/3_lane_spread.rpt; exit $$status
+
+# Lane 0 mirrored east of the weight macro in a copy of the placement. The
+# check must fail with none of lane 0 left west of the macro.
+LANE_EAST_DIR = $(abspath $(BUILD_ROOT))/faults/lane_east
+
+lane-spread-negative:
+	mkdir -p $(LANE_EAST_DIR)
+	rm -f $(LANE_EAST_DIR)/3_place.odb $(LANE_EAST_DIR)/lane_spread.rpt
+	LANE_EAST_DB=$(LANE_EAST_DIR)/3_place.odb $(FLOW_MAKE) run LOG_DIR=$(LANE_EAST_DIR) \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/tests/faults/lane_east.tcl RUN_LOG_NAME_STEM=lane_east > /dev/null
+	grep -h "^moved" $(LANE_EAST_DIR)/lane_east.log
+	! $(LANE_SPREAD) LOG_DIR=$(LANE_EAST_DIR) RUN_LOG_NAME_STEM=lane_spread LANE_SPREAD_MIN_SHARE=50 \
+	    LANE_SPREAD_DB=$(LANE_EAST_DIR)/3_place.odb LANE_SPREAD_REPORT=$(LANE_EAST_DIR)/lane_spread.rpt > /dev/null
+	grep -h "^lane_spread: \(lane\|PASS\|FAIL\)" $(LANE_EAST_DIR)/lane_spread.rpt
+	grep -q "^lane_spread: FAIL \(.*; \)\?lane 0 has 0\.0% of its cells west of the weight macro, below 50%" \
+	    $(LANE_EAST_DIR)/lane_spread.rpt
 
 # Insertion, spread and port-register window from the final report's arrivals
 clock-check:

@@ -11,45 +11,8 @@ set core  [$block getCoreArea]
 # Lane members
 # ----------------------------------------------------------------------------
 
-# Registers and clock gates keep their hierarchical names, and logic from
-# synthesis is named by number. Such logic joins the unit of the register
-# that it feeds, or failing that of the register that drives it, so shared
-# units keep their own logic and stay out of the lanes.
-set unit {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set name [$inst getName]
-    if {[regexp {^u_lane\\\[([0-9]+)\\\]} $name -> lane]} {
-        dict set unit $inst $lane
-    } elseif {[regexp {^u_[a-z_]+} $name top]} {
-        dict set unit $inst $top
-    }
-}
-
-proc spread_units {direction} {
-    upvar unit unit
-    set queue [dict keys $unit]
-    set visited {}
-    for {set index 0} {$index < [llength $queue]} {incr index} {
-        set inst [lindex $queue $index]
-        set owner [dict get $unit $inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [dict exists $visited $net]} continue
-            if {$direction eq "back" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-            dict set visited $net 1
-            foreach other [$net getITerms] {
-                if {$direction eq "back" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-                set next [$other getInst]
-                if {[dict exists $unit $next] || [[$next getMaster] getType] ne "CORE"} continue
-                dict set unit $next $owner
-                lappend queue $next
-            }
-        }
-    }
-}
-spread_units back
-spread_units forward
+source $::env(PROJECT_ROOT)/flow/scripts/lane_units.tcl
+set unit [lane_units $block]
 
 set members {}
 set lane_area {}
