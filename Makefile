@@ -14,7 +14,7 @@ include mk/views.mk
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
-.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative \
+.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative lane-trial \
         clock-check scan-shift scan-shift-negative \
         path-report hold-terms setup-terms vt-budget ci ci-layout signoff clean
 
@@ -67,6 +67,14 @@ lane-spread:
 	$(LANE_SPREAD) RUN_LOG_NAME_STEM=3_lane_spread LANE_SPREAD_DB=$(LANE_SPREAD_DB) \
 	    LANE_SPREAD_REPORT=$(FLOW_REPORTS)/3_lane_spread.rpt > /dev/null; \
 	    status=$$?; grep -h "^lane_spread: \(lane\|PASS\|FAIL\)" $(FLOW_REPORTS)/3_lane_spread.rpt; exit $$status
+
+# Slack of the broadcasts, the result writer and the pooling accumulators,
+# the trial global route and the lane spread of a trial placement
+lane-trial:
+	$(MAKE) --no-print-directory place-report > /dev/null
+	-$(MAKE) --no-print-directory lane-spread > /dev/null
+	python3 scripts/lane_trial.py $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_LOGS)/3_report.log \
+	    $(FLOW_REPORTS)/3_lane_spread.rpt
 
 # Lane 0 mirrored east of the weight macro in a copy of the placement. The
 # check must fail with none of lane 0 left west of the macro.

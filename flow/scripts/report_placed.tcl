@@ -38,7 +38,8 @@ puts "wrote $report"
 # ----------------------------------------------------------------------------
 
 # The router writes no report when nothing is congested, so an old one goes.
+# The log keeps the wire length and the final congestion table.
 file delete $::env(REPORTS_DIR)/3_placed_congestion.rpt
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_placed_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_placed_congestion.rpt
