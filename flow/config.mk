@@ -82,11 +82,14 @@ export PLACE_DENSITY           = 0.72
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/detail_place_post.tcl
 
-# LANE_REGIONS = 1 gives each lane a placement region of its own, of the
-# type that LANE_REGION_TYPE names. It was tried for the 1.6 GHz grade and
-# is off in both grades.
-export LANE_REGIONS     ?= 0
-export LANE_REGION_TYPE ?= INCLUSIVE
+# LANE_REGIONS = 1 puts the lanes in placement regions of the type that
+# LANE_REGION_TYPE names, in the shape that LANE_REGION_SHAPE names: a
+# column for each lane (columns) or one region for the west lanes and one
+# for the east lanes (halves). Columns were tried for the 1.6 GHz grade,
+# and regions are off in every configuration.
+export LANE_REGIONS      ?= 0
+export LANE_REGION_TYPE  ?= INCLUSIVE
+export LANE_REGION_SHAPE ?= columns
 ifeq ($(LANE_REGIONS),1)
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/lane_regions.tcl
 endif

@@ -134,34 +134,60 @@ proc free_area {lx ux} {
 # Regions
 # ----------------------------------------------------------------------------
 
-# Lanes stand side by side from west to east in columns of equal free area,
-# each from the south core edge up to the row, so that every column meets
-# the history broadcast under the row and the weight broadcast at the south.
+# Columns put the lanes side by side from west to east in columns of equal
+# free area, each from the south core edge up to the row, so that every
+# column meets the history broadcast under the row and the weight broadcast
+# at the south. Halves give the west lanes one region west of the weight
+# macro's centre line and the east lanes one east of it.
 set region_type INCLUSIVE
 if {[info exists ::env(LANE_REGION_TYPE)] && $::env(LANE_REGION_TYPE) ne ""} {
     set region_type $::env(LANE_REGION_TYPE)
 }
-set share [expr {[free_area $zone_lx $zone_ux] / [llength $lanes]}]
-set lx $zone_lx
-foreach lane $lanes {
-    set ux $lx
-    if {$lane == [lindex $lanes end]} {
-        set ux $zone_ux
-    } else {
-        while {$ux < $zone_ux && [free_area $lx $ux] < $share} { incr ux $site_width }
-    }
+set shape columns
+if {[info exists ::env(LANE_REGION_SHAPE)] && $::env(LANE_REGION_SHAPE) ne ""} {
+    set shape $::env(LANE_REGION_SHAPE)
+}
 
-    set region [odb::dbRegion_create $block lane_$lane]
+set regions {}
+if {$shape eq "columns"} {
+    set share [expr {[free_area $zone_lx $zone_ux] / [llength $lanes]}]
+    set lx $zone_lx
+    foreach lane $lanes {
+        set ux $lx
+        if {$lane == [lindex $lanes end]} {
+            set ux $zone_ux
+        } else {
+            while {$ux < $zone_ux && [free_area $lx $ux] < $share} { incr ux $site_width }
+        }
+        lappend regions lane_$lane $lx $ux [list $lane]
+        set lx $ux
+    }
+} elseif {$shape eq "halves"} {
+    set centre [snap [expr {([$weight_box xMin] + [$weight_box xMax]) / 2}] [$core xMin] $site_width]
+    set sides {}
+    foreach lane $lanes { dict lappend sides [lane_side $lane [expr {[lindex $lanes end] + 1}]] $lane }
+    lappend regions lanes_west $zone_lx $centre [dict get $sides west]
+    lappend regions lanes_east $centre $zone_ux [dict get $sides east]
+} else {
+    utl::error FLW 934 "LANE_REGION_SHAPE $shape unknown, columns or halves expected"
+}
+
+foreach {name lx ux group_lanes} $regions {
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType $region_type
     foreach box [column_boxes $lx $ux] { odb::dbBox_create $region {*}$box }
-    set group [odb::dbGroup_create $region lane_$lane]
-    foreach inst [dict get $members $lane] { $group addInst $inst }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    set area 0
+    foreach lane $group_lanes {
+        foreach inst [dict get $members $lane] { $group addInst $inst }
+        incr count [llength [dict get $members $lane]]
+        incr area [dict get $lane_area $lane]
+    }
 
     set free [free_area $lx $ux]
-    utl::info FLW 931 [format "lane %d %-9s %8.3f %8.3f %8.3f %8.3f  %6d cells %8.1f um2 of %8.1f um2 free (%.1f%%)" \
-        $lane $region_type [expr {$lx / double($dbu)}] [expr {$zone_ly / double($dbu)}] \
-        [expr {$ux / double($dbu)}] [expr {$zone_uy / double($dbu)}] [llength [dict get $members $lane]] \
-        [expr {[dict get $lane_area $lane] / double($dbu * $dbu)}] [expr {$free / double($dbu * $dbu)}] \
-        [expr {100.0 * [dict get $lane_area $lane] / $free}]]
-    set lx $ux
+    utl::info FLW 931 [format "%-10s %-9s %8.3f %8.3f %8.3f %8.3f  %6d cells %8.1f um2 of %8.1f um2 free (%.1f%%)" \
+        $name $region_type [expr {$lx / double($dbu)}] [expr {$zone_ly / double($dbu)}] \
+        [expr {$ux / double($dbu)}] [expr {$zone_uy / double($dbu)}] $count \
+        [expr {$area / double($dbu * $dbu)}] [expr {$free / double($dbu * $dbu)}] [expr {100.0 * $area / $free}]]
 }
