@@ -19,3 +19,14 @@
 # die.
 export DIE_AREA  = 0 0 287.604 191.97
 export CORE_AREA = 3.24 2.16 284.364 189.81
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder put an extra level of repeaters under the lanes' larger
+# gated branches and reached the registers 373 to 411 ps after the pin at
+# SS by the placement estimate, and 343 to 388 ps once extracted, over the
+# 380 ps limit. With buffers up to 120 um apart the registers are reached
+# 30 ps sooner.
+export CTS_ARGS += -distance_between_buffers 120
