@@ -14,7 +14,7 @@ include mk/views.mk
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
-.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative lane-trial \
+.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative lane-trial unit-report \
         clock-check scan-shift scan-shift-negative \
         path-report hold-terms setup-terms vt-budget ci ci-layout signoff clean
 
@@ -75,6 +75,14 @@ lane-trial:
 	-$(MAKE) --no-print-directory lane-spread > /dev/null
 	python3 scripts/lane_trial.py $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_LOGS)/3_report.log \
 	    $(FLOW_REPORTS)/3_lane_spread.rpt
+
+# Cells, registers and cell area by unit, synthesized and placed
+UNITS = $(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_units.tcl
+
+unit-report:
+	$(UNITS) RUN_LOG_NAME_STEM=1_units UNITS_DB=1_synth.odb UNITS_REPORT=$(FLOW_REPORTS)/1_units.rpt > /dev/null
+	$(UNITS) RUN_LOG_NAME_STEM=3_units UNITS_DB=3_place.odb UNITS_REPORT=$(FLOW_REPORTS)/3_units.rpt > /dev/null
+	paste $(FLOW_REPORTS)/1_units.rpt $(FLOW_REPORTS)/3_units.rpt
 
 # Lane 0 mirrored east of the weight macro in a copy of the placement. The
 # check must fail with none of lane 0 left west of the macro.
