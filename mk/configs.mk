@@ -42,3 +42,12 @@ export RTL_DEFINES =
 endif
 
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
+
+# Cell of the hand-off views. Both speed grades deliver one abstract under
+# the cell tau. The derivative has its own outline and pin positions, and
+# its views name the cell tau_l4 so that a chip library can hold both.
+# The design inside the flow and sign-off stays tau in every configuration.
+VIEWS_CELL_tau      = tau
+VIEWS_CELL_tau_1600 = tau
+VIEWS_CELL_tau_l4   = tau_l4
+VIEWS_CELL          = $(VIEWS_CELL_$(CONFIG))

@@ -5,29 +5,30 @@
 
 # Included by the Makefile after tools/tools.mk, which sets FLOW_MAKE and
 # FLOW_RESULTS, and tools/equiv.mk, which lists the slow-corner Liberty
-# files, and after mk/grade.mk, which sets GRADE and BUILD_ROOT. VIEWS_SOURCE
-# can point at a copy of the final results.
+# files, and after mk/configs.mk, which sets CONFIG, BUILD_ROOT and
+# VIEWS_CELL. VIEWS_SOURCE can point at a copy of the final results.
 VIEWS_DIR      ?= $(PROJECT_ROOT)/$(BUILD_ROOT)/views
 VIEWS_SOURCE   ?= $(FLOW_RESULTS)
 VIEWS_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 VIEWS_CORNERS   = slow typical fast
 VIEWS_MODES     = func shift
 
-# The cell is tau in every grade, and the GDS, LEF, netlist, parasitics and
-# Vt reports keep its name. The timing views and the stand-alone constraints
-# carry the grade's name (tau_slow.lib, tau_1600_slow.lib), so that the top
-# can hold both grades' timing side by side.
+# The GDS, LEF, netlist, parasitics and Vt reports carry the name of the
+# views' cell, tau in both grades and tau_l4 in the derivative. The timing
+# views and the stand-alone constraints carry the configuration's name
+# (tau_slow.lib, tau_1600_slow.lib, tau_l4_slow.lib), so that the top can
+# hold both grades' timing side by side.
 VIEWS_CONFIG     = $(CONFIG)
 
 VIEWS_ODB     = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 VIEWS_RUN     = $(FLOW_MAKE) run LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
-                VIEWS_CONFIG=$(VIEWS_CONFIG)
+                VIEWS_CONFIG=$(VIEWS_CONFIG) VIEWS_CELL=$(VIEWS_CELL)
 
-VIEWS = $(addprefix $(VIEWS_DIR)/,tau.gds tau.lef tau.v \
+VIEWS = $(addprefix $(VIEWS_DIR)/,$(VIEWS_CELL).gds $(VIEWS_CELL).lef $(VIEWS_CELL).v \
           $(foreach mode,$(VIEWS_MODES),$(VIEWS_CONFIG)_$(mode).sdc) \
-          $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CONFIG)_$(corner).lib tau_$(corner).spef) \
-          tau_vt_before_recovery.rpt tau_vt_after_recovery.rpt)
+          $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CONFIG)_$(corner).lib $(VIEWS_CELL)_$(corner).spef) \
+          $(VIEWS_CELL)_vt_before_recovery.rpt $(VIEWS_CELL)_vt_after_recovery.rpt)
 
 .PHONY: views
 views: $(VIEWS)
@@ -35,9 +36,11 @@ views: $(VIEWS)
 # One layout session at a time, each with its own threads
 .NOTPARALLEL: views
 
-$(VIEWS_DIR)/tau.gds: $(VIEWS_SOURCE)/6_final.gds
+# The flow's GDS holds the design tau as its top cell, which takes the name
+# of the views' cell.
+$(VIEWS_DIR)/$(VIEWS_CELL).gds: $(VIEWS_SOURCE)/6_final.gds $(PROJECT_ROOT)/scripts/views_rename_gds.py
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_rename_gds.py --cell $(VIEWS_CELL) $< $@
 
 # ----------------------------------------------------------------------------
 # Timing views and parasitics, one session a corner
@@ -49,8 +52,8 @@ $(VIEWS_DIR)/func_views.sdc: $(VIEWS_FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
-                                                         $(VIEWS_SCRIPTS)/write_views.tcl
+$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.lib $(VIEWS_DIR)/$(VIEWS_CELL)_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_views.sdc \
+                                                                  $(VIEWS_SCRIPTS)/write_views.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	    VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/func_views.sdc > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_$*.log; exit 1)
@@ -59,7 +62,7 @@ $(VIEWS_DIR)/$(VIEWS_CONFIG)_%.lib $(VIEWS_DIR)/tau_%.spef: $(VIEWS_ODB) $(VIEWS
 # Abstract and netlist
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_layout_views.tcl
+$(VIEWS_DIR)/$(VIEWS_CELL).lef $(VIEWS_DIR)/$(VIEWS_CELL).v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_layout_views.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_layout_views.tcl RUN_LOG_NAME_STEM=views_layout > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_layout.log; exit 1)
 
@@ -69,10 +72,10 @@ $(VIEWS_DIR)/tau.lef $(VIEWS_DIR)/tau.v &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_l
 
 # The port delays are measured against the routed tree at SS, with the slow
 # corner's parasitics.
-$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef \
-                                   $(PROJECT_ROOT)/scripts/views_sdc.tcl
+$(VIEWS_DIR)/$(VIEWS_CONFIG)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_ODB) \
+                                   $(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef $(PROJECT_ROOT)/scripts/views_sdc.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	    VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef > /dev/null \
+	    VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_sdc_$*.log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -83,13 +86,13 @@ $(VIEWS_DIR)/$(VIEWS_CONFIG)_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(VIEWS_OD
 # hold its figures.
 VIEWS_VT_MIX = openroad -exit -no_init -threads 4 $(PROJECT_ROOT)/scripts/vt_mix.tcl
 
-$(VIEWS_DIR)/tau_vt_before_recovery.rpt: $(VIEWS_SOURCE)/5_3_fillcell.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
+$(VIEWS_DIR)/$(VIEWS_CELL)_vt_before_recovery.rpt: $(VIEWS_SOURCE)/5_3_fillcell.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
 	mkdir -p $(VIEWS_DIR)
 	VT_DEF=$< $(VIEWS_VT_MIX) > $@.log 2>&1 || grep -q "vt_mix: figure" $@.log
 	sed -n '/^vt_mix: design/,$$p' $@.log | grep -v '^\[' > $@
 	rm $@.log
 
-$(VIEWS_DIR)/tau_vt_after_recovery.rpt: $(VIEWS_SOURCE)/6_final.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
+$(VIEWS_DIR)/$(VIEWS_CELL)_vt_after_recovery.rpt: $(VIEWS_SOURCE)/6_final.def $(PROJECT_ROOT)/scripts/vt_mix.tcl
 	mkdir -p $(VIEWS_DIR)
 	VT_DEF=$< $(VIEWS_VT_MIX) > $@.log 2>&1 || (cat $@.log; exit 1)
 	sed -n '/^vt_mix: design/,$$p' $@.log | grep -v '^\[' > $@
@@ -109,7 +112,8 @@ VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 VIEWS_SLOW_LIBERTY = $(EQUIV_LIBERTY)
 VIEWS_BUFFER_LIB   = $(foreach file,$(EQUIV_LIBERTY),$(if $(findstring _INVBUF_RVT_SS_,$(file)),$(file)))
 
-VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS) VIEWS_CONFIG=$(VIEWS_CONFIG)
+VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_FACTS=$(VIEWS_FACTS) VIEWS_CONFIG=$(VIEWS_CONFIG) \
+                  VIEWS_CELL=$(VIEWS_CELL)
 VIEWS_LIMITS    = $(PROJECT_ROOT)/signoff/$(CONFIG).limits.toml
 
 .PHONY: views-check views-check-abstract views-check-timing views-check-gds views-check-arcs \
@@ -120,10 +124,11 @@ views-check: views-check-abstract views-check-timing views-check-gds views-check
 .NOTPARALLEL: views-check views-check-negative
 
 # Outline, pins, grid shapes, clocks and timing of the database itself
-$(VIEWS_FACTS): $(VIEWS_ODB) $(VIEWS_DIR)/tau_slow.spef $(VIEWS_FUNC_SDC) $(PROJECT_ROOT)/scripts/views_database.tcl
+$(VIEWS_FACTS): $(VIEWS_ODB) $(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef $(VIEWS_FUNC_SDC) \
+                $(PROJECT_ROOT)/scripts/views_database.tcl
 	mkdir -p $(VIEWS_CHECK)
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_database.tcl RUN_LOG_NAME_STEM=views_database \
-	    VIEWS_FACTS=$@ VIEWS_SPEF=$(VIEWS_DIR)/tau_slow.spef VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \
+	    VIEWS_FACTS=$@ VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \
 	    || (tail -20 $(VIEWS_DIR)/logs/views_database.log; exit 1)
 
 # LEF and Liberty in a session of their own
@@ -139,14 +144,15 @@ views-check-timing: $(VIEWS_FACTS) $(VIEWS)
 	    status=$$?; sed -n '/^views_timing:/,$$p' $(VIEWS_CHECK)/timing.log; exit $$status
 
 views-check-gds: $(VIEWS)
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
-	    --layer-map $(VIEWS_LAYER_MAP)
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/$(VIEWS_CELL).gds \
+	    --lef $(VIEWS_DIR)/$(VIEWS_CELL).lef --cell $(VIEWS_CELL) --layer-map $(VIEWS_LAYER_MAP)
 
 # Port arcs of the SS model against the budgets, beside the netlist's slacks
 views-check-arcs: views-check-timing
 	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_LIMITS) \
 	    --model $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_CONFIG)_func.sdc \
-	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_CHECK)/arcs
+	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --cell $(VIEWS_CELL) \
+	    --work $(VIEWS_CHECK)/arcs
 
 # Clock-to-output and hold arcs of the three timing views, which must each
 # hold the delays of their own corner
@@ -173,8 +179,8 @@ VIEWS_SHORT_PS  = $(shell echo $$(($(VIEWS_PERIOD_PS) - 2)))
 views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	mkdir -p $(VIEWS_BAD)
 	awk '/^  OBS/{obstruction=1} obstruction && /LAYER/{skip=($$2=="M8")} /^ *END/{skip=0} !(obstruction && skip)' \
-	    $(VIEWS_DIR)/tau.lef > $(VIEWS_BAD)/tau.lef
-	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(VIEWS_BAD)/tau.lef \
+	    $(VIEWS_DIR)/$(VIEWS_CELL).lef > $(VIEWS_BAD)/$(VIEWS_CELL).lef
+	$(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_CHECK_LEF=$(VIEWS_BAD)/$(VIEWS_CELL).lef \
 	    VIEWS_CHECK_LIBERTY=$(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib \
 	    openroad -exit -no_init $(PROJECT_ROOT)/scripts/views_abstract.tcl > $(VIEWS_BAD)/abstract_lef.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/abstract_lef.log && test $$status -ne 0
@@ -189,16 +195,19 @@ views-check-negative: $(VIEWS_FACTS) $(VIEWS)
 	    VIEWS_PORTS=$(VIEWS_BAD)/ports.txt \
 	    sta -exit -threads 4 $(PROJECT_ROOT)/scripts/views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/timing.log && test $$status -ne 0
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
-	    --layer-map $(VIEWS_LAYER_MAP) --write-moved-pin $(VIEWS_BAD)/tau.gds
-	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_BAD)/tau.gds --lef $(VIEWS_DIR)/tau.lef \
-	    --layer-map $(VIEWS_LAYER_MAP) > $(VIEWS_BAD)/gds.log 2>&1; \
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_DIR)/$(VIEWS_CELL).gds \
+	    --lef $(VIEWS_DIR)/$(VIEWS_CELL).lef --cell $(VIEWS_CELL) --layer-map $(VIEWS_LAYER_MAP) \
+	    --write-moved-pin $(VIEWS_BAD)/$(VIEWS_CELL).gds
+	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_gds.py --gds $(VIEWS_BAD)/$(VIEWS_CELL).gds \
+	    --lef $(VIEWS_DIR)/$(VIEWS_CELL).lef --cell $(VIEWS_CELL) --layer-map $(VIEWS_LAYER_MAP) \
+	    > $(VIEWS_BAD)/gds.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/gds.log && test $$status -ne 0
 	sed '/name *= *"hist_\*"/,/output_ns/s/input_ns *= *\[0.0, 0.270\]/input_ns  = [0.0, 0.650]/' \
 	    $(VIEWS_LIMITS) > $(VIEWS_BAD)/$(CONFIG).limits.toml
 	$(VIEWS_PYTHON) $(PROJECT_ROOT)/scripts/views_arcs.py --limits $(VIEWS_BAD)/$(CONFIG).limits.toml \
 	    --model $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib --sdc $(VIEWS_DIR)/$(VIEWS_CONFIG)_func.sdc \
-	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --work $(VIEWS_BAD)/arcs \
+	    --ports $(VIEWS_CHECK)/ports.txt --buffer-lib $(VIEWS_BUFFER_LIB) --cell $(VIEWS_CELL) \
+	    --work $(VIEWS_BAD)/arcs \
 	    > $(VIEWS_BAD)/arcs.log 2>&1; \
 	    status=$$?; grep -m3 ': FAIL' $(VIEWS_BAD)/arcs.log && test $$status -ne 0
 	sed 's/$(VIEWS_CONFIG)_slow/$(VIEWS_CONFIG)_fast/' $(VIEWS_DIR)/$(VIEWS_CONFIG)_slow.lib \

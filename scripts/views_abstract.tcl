@@ -5,7 +5,8 @@
 
 set views     $::env(VIEWS_DIR)
 set grade     $::env(VIEWS_CONFIG)
-set lef_file  [expr {[info exists ::env(VIEWS_CHECK_LEF)] ? $::env(VIEWS_CHECK_LEF) : "$views/tau.lef"}]
+set cell      $::env(VIEWS_CELL)
+set lef_file  [expr {[info exists ::env(VIEWS_CHECK_LEF)] ? $::env(VIEWS_CHECK_LEF) : "$views/$cell.lef"}]
 set lib_files [expr {[info exists ::env(VIEWS_CHECK_LIBERTY)] ? $::env(VIEWS_CHECK_LIBERTY) :
                      [lmap corner {slow typical fast} {string cat $views/${grade}_$corner.lib}]}]
 set failures 0
@@ -67,9 +68,9 @@ set die_height [expr {($y1 - $y0) / double($dbu)}]
 
 read_lef $::env(VIEWS_TECH_LEF)
 read_lef $lef_file
-set master [[ord::get_db] findMaster tau]
+set master [[ord::get_db] findMaster $cell]
 if {$master eq "NULL" || $master eq ""} {
-    stop "no macro tau in $lef_file"
+    stop "no macro $cell in $lef_file"
 }
 set lef_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set scale [expr {double($dbu) / $lef_dbu}]
@@ -162,17 +163,17 @@ foreach lib_file $lib_files {
         continue
     }
     set library [file rootname [file tail $lib_file]]
-    set cell [get_lib_cells -quiet $library/tau]
-    if {$cell eq ""} {
-        fail "no cell tau in library $library of $lib_file"
+    set lib_cell [get_lib_cells -quiet $library/$cell]
+    if {$lib_cell eq ""} {
+        fail "no cell $cell in library $library of $lib_file"
         continue
     }
-    set area [get_property $cell area]
+    set area [get_property $lib_cell area]
     if {abs($area - $die_width * $die_height) > 0.01} {
         fail "$library area $area um2, the outline's [expr {$die_width * $die_height}] um2"
     }
     set lib_pins {}
-    foreach pin [get_lib_pins $library/tau/*] {
+    foreach pin [get_lib_pins $library/$cell/*] {
         if {[$pin is_bus]} {
             set members [$pin member_iterator]
             while {[$members has_next]} {

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="delivered functional constraints, for the insertion")
     parser.add_argument("--ports", required=True, help="port slacks of the netlist under the delivered constraints")
     parser.add_argument("--buffer-lib", required=True, help="Liberty file of the ports' driving cell")
+    parser.add_argument("--cell", default="tau", help="cell of the timing view")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance", type=float, default=1.0)
     arguments = parser.parse_args()
@@ -97,7 +98,7 @@ def main():
     connections = ",\n".join(f"    .{base}({base})" for base in sorted(widths))
     with open(os.path.join(arguments.work, "wrapper.v"), "w") as stream:
         stream.write(f"module views_arcs ({', '.join(sorted(widths))});\n" + "\n".join(declarations) +
-                     f"\n  tau u_tau (\n{connections}\n  );\nendmodule\n")
+                     f"\n  {arguments.cell} u_tau (\n{connections}\n  );\nendmodule\n")
 
     # Constraints of the model: budgets from the limits, counted from the
     # stated insertion, and the limits' drivers and loads

@@ -11,7 +11,8 @@ import klayout.db as kdb
 
 
 def parse_lef(path):
-    """Size and pin rectangles (um) of the macro tau."""
+    """Names of the macro and its GDS cell, size and pin rectangles (um)."""
+    names = {}
     size = None
     pins = {}
     pin = layer = None
@@ -20,7 +21,9 @@ def parse_lef(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "SIZE" and size is None:
+            if words[0] in ("MACRO", "FOREIGN") and len(words) > 1:
+                names.setdefault(words[0], words[1])
+            elif words[0] == "SIZE" and size is None:
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
@@ -35,7 +38,7 @@ def parse_lef(path):
                 pins[pin].append((layer, tuple(float(value) for value in words[1:5])))
     if size is None or not pins:
         sys.exit(f"views_gds: FAIL no SIZE or no PIN in {path}")
-    return size, pins
+    return names, size, pins
 
 
 def parse_layer_map(path):
@@ -53,17 +56,18 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--cell", default="tau", help="name of the top cell")
     parser.add_argument("--write-moved-pin", metavar="GDS",
                         help="write a copy of the GDS with one pin shape moved by 0.1 um, and stop")
     arguments = parser.parse_args()
 
-    size, pins = parse_lef(arguments.lef)
+    names, size, pins = parse_lef(arguments.lef)
     layers = parse_layer_map(arguments.layer_map)
     layout = kdb.Layout()
     layout.read(arguments.gds)
     top = layout.top_cell()
-    if top is None or top.name != "tau":
-        sys.exit(f"views_gds: FAIL top cell of {arguments.gds} is not tau")
+    if top is None or top.name != arguments.cell:
+        sys.exit(f"views_gds: FAIL top cell of {arguments.gds} is not {arguments.cell}")
     unit = layout.dbu
 
     # Faulty copy for the negative test
@@ -81,6 +85,11 @@ def main():
         return 0
 
     failures = []
+
+    # The abstract names the GDS cell that the chip merges in
+    for statement in ("MACRO", "FOREIGN"):
+        if names.get(statement) != top.name:
+            failures.append(f"LEF {statement} {names.get(statement, 'missing')}, GDS top cell {top.name}")
 
     def to_box(rectangle):
         return kdb.Box(*(int(round(value / unit)) for value in rectangle))
@@ -132,7 +141,7 @@ def main():
     if failures:
         print(f"views_gds: FAIL {len(failures)} mismatches")
         return 1
-    print("views_gds: PASS outline and pin shapes agree with the LEF")
+    print("views_gds: PASS cell name, outline and pin shapes agree with the LEF")
     return 0
 
 

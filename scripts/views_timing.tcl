@@ -4,6 +4,7 @@
 # ============================================================================
 
 set views     $::env(VIEWS_DIR)
+set cell      $::env(VIEWS_CELL)
 set tolerance [expr {[info exists ::env(VIEWS_TOLERANCE)] ? $::env(VIEWS_TOLERANCE) : 1.0}]
 set sdc       [expr {[info exists ::env(VIEWS_CHECK_SDC)] ? $::env(VIEWS_CHECK_SDC) : "$views/$::env(VIEWS_CONFIG)_func.sdc"}]
 
@@ -41,11 +42,11 @@ if {![dict exists $database worst setup] || ![dict exists $database worst hold] 
 foreach library $::env(VIEWS_LIBERTY) {
     read_liberty $library
 }
-read_verilog $views/tau.v
-link_design tau
-read_spef $views/tau_slow.spef
+read_verilog $views/$cell.v
+link_design $cell
+read_spef $views/${cell}_slow.spef
 read_sdc $sdc
-puts "views_timing: netlist $views/tau.v, parasitics tau_slow.spef, constraints $sdc"
+puts "views_timing: netlist $views/$cell.v, parasitics ${cell}_slow.spef, constraints $sdc"
 
 # ----------------------------------------------------------------------------
 # Worst slack

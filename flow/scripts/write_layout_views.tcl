@@ -4,14 +4,16 @@
 # ============================================================================
 
 set views $::env(VIEWS_DIR)
+set cell  $::env(VIEWS_CELL)
 
 foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIBS)] {
     read_liberty $library
 }
 read_db $::env(VIEWS_ODB)
 
-set tech  [ord::get_db_tech]
-set block [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set block  [ord::get_db_block]
+set design [$block getName]
 
 # ----------------------------------------------------------------------------
 # Chip grid shapes above the signal layers
@@ -91,14 +93,16 @@ foreach shape [concat $straps $enclosures] {
 
 # The signal layers are blocked over the whole block. The cut and implant
 # layers are no concern of the router, and the layers above the signal layers
-# keep only the exact shapes found above.
-write_abstract_lef -bloat_occupied_layers $views/tau_all_layers.lef
+# keep only the exact shapes found above. The macro and its foreign cell take
+# the name of the views' cell.
+write_abstract_lef -bloat_occupied_layers $views/${cell}_all_layers.lef
 
-set full_abstract [open $views/tau_all_layers.lef]
-set abstract [open $views/tau.lef w]
+set full_abstract [open $views/${cell}_all_layers.lef]
+set abstract [open $views/$cell.lef w]
 set in_obstruction 0
 set keep 1
 while {[gets $full_abstract line] >= 0} {
+    regsub "^(\\s*(MACRO|FOREIGN|END)\\s+)$design\\M" $line "\\1$cell" line
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
@@ -121,7 +125,7 @@ while {[gets $full_abstract line] >= 0} {
 }
 close $full_abstract
 close $abstract
-file delete $views/tau_all_layers.lef
+file delete $views/${cell}_all_layers.lef
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -142,4 +146,18 @@ foreach library [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical_only $views/tau.v
+write_verilog -remove_cells $physical_only $views/$cell.v
+
+# Module name
+if {$cell ne $design} {
+    set stream [open $views/$cell.v]
+    set netlist [read $stream]
+    close $stream
+    if {[regsub -all -line "^module $design\\M" $netlist "module $cell" netlist] != 1} {
+        puts "write_layout_views: no single module $design in $cell.v"
+        exit 1
+    }
+    set stream [open $views/$cell.v w]
+    puts -nonewline $stream $netlist
+    close $stream
+}
