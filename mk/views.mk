@@ -259,6 +259,60 @@ lef-compare-negative:
 	@echo "lef-compare-negative: compare_lef failed on the moved pin res_tvalid alone"
 
 # ----------------------------------------------------------------------------
+# Abstract of the four-lane derivative against the 1.47 GHz grade
+# ----------------------------------------------------------------------------
+
+# The derivative has an outline of its own, so its pins stand elsewhere. Its
+# abstract must hold the block's pins in the same order, with the same
+# directions, uses and layers, on the same edges and in the same order along
+# each edge, under the macro name of its views.
+LEF_DERIVATIVE ?= $(PROJECT_ROOT)/build/tau_l4/views/$(VIEWS_CELL_tau_l4).lef
+LEF_L4_BAD      = $(dir $(LEF_DERIVATIVE))check/bad
+LEF_COMPARE_L4  = $(LEF_COMPARE) --derivative --macro $(VIEWS_CELL_tau_l4) $(LEF_REFERENCE)
+LEF_L4_FILES    = for file in $(LEF_REFERENCE) $(LEF_DERIVATIVE); do \
+                      test -f $$file || { echo "$@: FAIL $$file is missing, make its views first"; exit 1; }; \
+                  done
+
+.PHONY: lef-compare-l4 lef-compare-l4-negative
+
+lef-compare-l4:
+	@$(LEF_L4_FILES)
+	$(LEF_COMPARE_L4) $(LEF_DERIVATIVE)
+
+# The first faulty copy has the names of cand_tdata[0] and cand_tdata[1]
+# exchanged, which changes the pin order and the order along the west edge.
+# The second has cand_tvalid moved from the west edge to the east edge at the
+# same height, and must fail on that pin's edge alone.
+lef-compare-l4-negative:
+	@$(LEF_L4_FILES)
+	mkdir -p $(LEF_L4_BAD)
+	awk -v first='cand_tdata[0]' -v second='cand_tdata[1]' \
+	    '($$1 == "PIN" || $$1 == "END") && $$2 == first {$$2 = second; swapped++; print; next} \
+	     ($$1 == "PIN" || $$1 == "END") && $$2 == second {$$2 = first; swapped++; print; next} \
+	     {print} \
+	     END {exit swapped != 4}' $(LEF_DERIVATIVE) > $(LEF_L4_BAD)/swapped_pins.lef
+	$(LEF_COMPARE_L4) $(LEF_L4_BAD)/swapped_pins.lef > $(LEF_L4_BAD)/swapped_pins.log 2>&1; \
+	    status=$$?; grep 'compare_lef: FAIL' $(LEF_L4_BAD)/swapped_pins.log; \
+	    test $$status -ne 0 && grep -q '^compare_lef: FAIL pin cand_tdata\[0\] is at position' \
+	        $(LEF_L4_BAD)/swapped_pins.log \
+	    && grep -q '^compare_lef: FAIL pins along the west edge differ in order' $(LEF_L4_BAD)/swapped_pins.log \
+	    && grep -q '^compare_lef: FAIL differences: 3$$' $(LEF_L4_BAD)/swapped_pins.log
+	awk '$$1 == "SIZE" {width = $$2} \
+	     $$1 == "PIN" {pin = $$2} \
+	     pin == "cand_tvalid" && $$1 == "RECT" && !moved { \
+	         if ($$2 != 0) exit 1; \
+	         $$2 = sprintf("%.4f", width - $$4); $$4 = sprintf("%.4f", width); moved = 1 \
+	     } \
+	     {print} \
+	     END {exit !moved}' $(LEF_DERIVATIVE) > $(LEF_L4_BAD)/moved_edge.lef
+	$(LEF_COMPARE_L4) $(LEF_L4_BAD)/moved_edge.lef > $(LEF_L4_BAD)/moved_edge.log 2>&1; \
+	    status=$$?; grep 'compare_lef: FAIL' $(LEF_L4_BAD)/moved_edge.log; \
+	    test $$status -ne 0 && grep -q '^compare_lef: FAIL pin cand_tvalid EDGE west in the reference, east' \
+	        $(LEF_L4_BAD)/moved_edge.log \
+	    && grep -q '^compare_lef: FAIL differences: 1$$' $(LEF_L4_BAD)/moved_edge.log
+	@echo "lef-compare-l4-negative: compare_lef failed on the exchanged pins and on the pin moved to the east edge"
+
+# ----------------------------------------------------------------------------
 # Picture of the final layout for the README
 # ----------------------------------------------------------------------------
 

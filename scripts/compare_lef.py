@@ -199,10 +199,37 @@ def port_shapes(pin, unit):
                   for port in pin["ports"])
 
 
+def outline(macro, unit):
+    """Left, bottom, right and top of the macro in its own coordinates, in database units."""
+    width, height = in_units(macro["size"], unit)
+    origin_x, origin_y = in_units(macro["origin"] or (Fraction(0), Fraction(0)), unit)
+    return -origin_x, -origin_y, width - origin_x, height - origin_y
+
+
+def pin_place(pin, bounds, unit):
+    """Layers of a pin, the edges that its shapes touch and, for each edge, its lowest coordinate along it."""
+    left, bottom, right, top = bounds
+    layers = set()
+    places = {}
+    for port in pin["ports"]:
+        for layer, kind, values in port:
+            layers.add(layer or "none")
+            points = [value for value in in_units(values, unit) if isinstance(value, int)]
+            xs, ys = points[0::2], points[1::2]
+            for edge, touches, along in (("west", min(xs) == left, min(ys)), ("east", max(xs) == right, min(ys)),
+                                         ("south", min(ys) == bottom, min(xs)), ("north", max(ys) == top, min(xs))):
+                if touches:
+                    places[edge] = min(places.get(edge, along), along)
+    return layers, places
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="LEF abstract to compare against")
     parser.add_argument("candidate", help="LEF abstract that must match it")
+    parser.add_argument("--macro", help="name that the candidate's macro must have, by default the reference's")
+    parser.add_argument("--derivative", action="store_true",
+                        help="outline and pin positions free; edges, layers and the order along each edge held")
     arguments = parser.parse_args()
 
     try:
@@ -220,15 +247,20 @@ def main():
     unit = max(units_a or 100, units_b or 100)
     differences = []
 
-    if macro_a["name"] != macro_b["name"]:
+    if arguments.macro and macro_b["name"] != arguments.macro:
+        differences.append(f"MACRO {macro_b['name']} in the candidate, not {arguments.macro}")
+    elif not arguments.macro and macro_a["name"] != macro_b["name"]:
         differences.append(f"MACRO {macro_a['name']} in the reference, {macro_b['name']} in the candidate")
     for key, default in (("size", None), ("origin", (Fraction(0), Fraction(0)))):
         value_a = macro_a[key] or default
         value_b = macro_b[key] or default
         if value_a is None or value_b is None:
             differences.append(f"{key.upper()} missing from the {'reference' if value_a is None else 'candidate'}")
-        elif in_units(value_a, unit) != in_units(value_b, unit):
+        elif in_units(value_a, unit) != in_units(value_b, unit) and not arguments.derivative:
             differences.append(f"{key.upper()} {show(value_a)} in the reference, {show(value_b)} in the candidate")
+    if arguments.derivative and (macro_a["size"] is None or macro_b["size"] is None):
+        print("compare_lef: FAIL the edges of the pins need the SIZE of both macros")
+        return 1
 
     # Pins present in both, then their order
     pins_a, pins_b = macro_a["pins"], macro_b["pins"]
@@ -246,14 +278,29 @@ def main():
             differences.append(f"pin {name} is at position {index} of the common pins in the reference, "
                                f"{place_b[name]} in the candidate")
 
-    # Direction, use and port shapes of each pin
+    # Direction, use and port shapes of each pin. A derivative is held to the
+    # layers and edges of each pin and to the order of the pins along each
+    # edge, counting only the pins that lie on that edge in both.
     shapes = 0
+    along = {}
     for name in common_a:
         pin_a, pin_b = pins_a[name], pins_b[name]
         for key in ("direction", "use"):
             if pin_a[key] != pin_b[key]:
                 differences.append(f"pin {name} {key.upper()} {pin_a[key]} in the reference, "
                                    f"{pin_b[key]} in the candidate")
+        if arguments.derivative:
+            layers_a, places_a = pin_place(pin_a, outline(macro_a, unit), unit)
+            layers_b, places_b = pin_place(pin_b, outline(macro_b, unit), unit)
+            if layers_a != layers_b:
+                differences.append(f"pin {name} LAYER {' '.join(sorted(layers_a))} in the reference, "
+                                   f"{' '.join(sorted(layers_b))} in the candidate")
+            if set(places_a) != set(places_b):
+                differences.append(f"pin {name} EDGE {' '.join(sorted(places_a)) or 'none'} in the reference, "
+                                   f"{' '.join(sorted(places_b)) or 'none'} in the candidate")
+            for edge in set(places_a) & set(places_b):
+                along.setdefault(edge, []).append((name, places_a[edge], places_b[edge]))
+            continue
         shapes_a = port_shapes(pin_a, unit)
         shapes_b = port_shapes(pin_b, unit)
         shapes += sum(len(port) for port in shapes_a)
@@ -265,6 +312,16 @@ def main():
                              [f"candidate {layer} {kind} {show(values)}" for layer, kind, values in sorted(only_b)])
             differences.append(f"pin {name} port shapes differ ({text or 'grouped into other ports'}), "
                                f"in database units of {unit} per um")
+
+    for edge, placed in sorted(along.items()):
+        order_a = [item[0] for item in sorted(placed, key=lambda item: item[1])]
+        order_b = [item[0] for item in sorted(placed, key=lambda item: item[2])]
+        for index, (name_a, name_b) in enumerate(zip(order_a, order_b)):
+            if name_a != name_b:
+                start = "west" if edge in ("south", "north") else "south"
+                differences.append(f"pins along the {edge} edge differ in order at position {index} from the "
+                                   f"{start}: {name_a} in the reference, {name_b} in the candidate")
+                break
 
     # Obstructions, as a summary only
     obstructions_a = Counter((layer, kind, in_units(values, unit)) for layer, kind, values in macro_a["obstructions"])
@@ -291,6 +348,13 @@ def main():
         return 1
     width, height = macro_a["size"]
     origin = macro_a["origin"] or (Fraction(0), Fraction(0))
+    if arguments.derivative:
+        edges = ", ".join(f"{len(placed)} {edge}" for edge, placed in sorted(along.items()))
+        print(f"compare_lef: PASS macro {macro_b['name']}, size {show(macro_b['size'][:1])} x "
+              f"{show(macro_b['size'][1:])} um, against {macro_a['name']}, {show([width])} x {show([height])} um: "
+              f"{len(common_a)} pins in the same order with the same direction, use and layers, "
+              f"on the same edges in the same order along them ({edges}), positions not compared")
+        return 0
     print(f"compare_lef: PASS macro {macro_a['name']}, size {show([width])} x {show([height])} um, "
           f"origin {show(origin)}, {len(common_a)} pins in the same order with the same direction and use, "
           f"{shapes} port shapes in the same places")
