@@ -28,7 +28,8 @@ views-check`` (record "Hand-off views" for release 1.0, and the release record o
 The release run rebuilds the same layout, and its record says whether every figure came out equal.
 
 The views are written by ``make views`` from the routed database into ``build/views``. They are
-listed below.
+listed below for ``tau``. The four-lane derivative writes the same views under its own cell name
+(section Four-lane derivative).
 
 .. list-table::
    :header-rows: 1
@@ -666,3 +667,66 @@ Each active macro counts 4.36 mW (256x128) and 3.27 mW (64x256) in the grade's p
 supply pins, and the workload run at 625 ps takes 168.5 mW at TT, 103.9 mW of it in the macros.
 The Vt mix after recovery is 90.1% RVT, 6.7% LVT and 3.2% SLVT of 77,514 cells, with 61.9 uW of
 cell leakage at TT (95.7 uW before recovery).
+
+Four-lane derivative
+====================
+
+The derivative ``tau_l4`` is the block with four candidate lanes, on an outline of its own. Its
+clocks, modes, port budgets, pin edges and pin order are those of ``tau``, but its pins stand at
+other positions, so it cannot take the place of ``tau`` in the chip. Its hand-off cell is
+therefore named ``tau_l4`` in every view, and a chip library can hold it beside either speed
+grade. The views are written by ``make CONFIG=tau_l4 views`` into build/tau_l4/views. The layout
+database and the sign-off files of the derivative keep the design name tau, and only the views
+take the new name.
+
+The names by which a chip library tells the configurations apart are listed below, for the slow
+corner and the functional mode. The other corners and the shift mode are named in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - View
+     - ``tau``
+     - ``tau_1600``
+     - ``tau_l4``
+   * - LEF macro and file
+     - tau, tau.lef
+     - tau, tau.lef
+     - tau_l4, tau_l4.lef
+   * - GDS top cell and file
+     - tau, tau.gds
+     - tau, tau.gds
+     - tau_l4, tau_l4.gds
+   * - Netlist module and file
+     - tau, tau.v
+     - tau, tau.v
+     - tau_l4, tau_l4.v
+   * - Liberty library, cell and file
+     - tau_slow, tau, tau_slow.lib
+     - tau_1600_slow, tau, tau_1600_slow.lib
+     - tau_l4_slow, tau_l4, tau_l4_slow.lib
+   * - SPEF design and file
+     - tau, tau_slow.spef
+     - tau, tau_slow.spef
+     - tau_l4, tau_l4_slow.spef
+   * - Constraints
+     - tau_func.sdc
+     - tau_1600_func.sdc
+     - tau_l4_func.sdc
+   * - Vt reports
+     - tau_vt_after_recovery.rpt
+     - tau_vt_after_recovery.rpt
+     - tau_l4_vt_after_recovery.rpt
+
+The two speed grades are alternatives for one place in the chip. They share the abstract and the
+pins, and the chip places one of them. Its library holds one tau.lef, the GDS and netlist of the grade that is
+built, and the timing library of that grade, which it selects by the library name (tau_slow or
+tau_1600_slow). The derivative is a separate cell. Its macro, GDS cell, module and Liberty cell
+are all tau_l4, so that its views never replace those of ``tau`` in a library that holds both.
+
+``make lef-compare-l4`` holds the derivative's abstract to that of ``tau``: the same pins in the
+same order, with the same directions, uses and layers, on the same edges and in the same order
+along each edge. The outline and the pin positions are not compared. ``make
+lef-compare-l4-negative`` shows the comparison failing on a copy with two pins exchanged and on a
+copy with one pin moved to the opposite edge.
