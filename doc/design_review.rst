@@ -16,7 +16,7 @@ Findings
 The plan was worked through with concrete cases for ordinary operation, for limits, errors and
 mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
 S1 to S3 from the review of the corrected plan, T1 to T4 from the review of the final layout of
-commit 2398b8e and its records, T5 and T6 from the review of release 1.0, and G1 to G5 from the review of the plan of the 1.6 GHz grade. Each finding below gives the failing case, its
+commit 2398b8e and its records, T5 and T6 from the review of release 1.0, G1 to G5 from the review of the plan of the 1.6 GHz grade, and D1 to D3 from the review of the plan of the four-lane derivative. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
 of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
@@ -290,6 +290,44 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - The grade's limits bound the longest set_max_delay at 0.625 ns, and the constraints take
        every period-based figure from the grade's period.
      - The grade's constrained and sdc checks, and its own clock and Vt checks (record of run 27).
+     - closed
+   * - D1
+     - The plan placed each lane in one contiguous region. The placer leaves a lane in two parts
+       unless regions force it, and the lane-region trial of the 1.6 GHz grade doubled the wire
+       length, overflowed 1,506 to 22,756 route edges and failed the history broadcast by 201.7
+       ps, the weight broadcast by 275 to 328 ps and the result writer by 132 to 238 ps. The band
+       under the row is about 99 um, not 103 um.
+     - high
+     - Shared units stay at the centre, lanes 0 and 1 are aimed west and 2 and 3 east of the
+       weight macro, and a region or guide is kept only where a trial shows the broadcasts, the
+       result writer and the accumulators no worse. Band and row figures corrected.
+     - ``make lane-trial`` and ``make lane-spread`` (failing in ``lane-spread-negative``) on the
+       derivative's placement with and without a guide by halves (record of runs 33 to 36); the
+       guide failed every group and was dropped. Routed slack of those groups in the sign-off of
+       the derivative (record of runs 37 to 39).
+     - closed
+   * - D2
+     - The plan let the lane count reach the RTL through the design description, which has no
+       parameter key, while the top declares ``LANES`` = 3 and the locked testbench sets no
+       parameter. The bench, coverage and mutants would run three lanes and pass, and a
+       four-lane netlist would fail the RTL check and equivalence.
+     - high
+     - The top's ``LANES`` default reads the define ``TAU_LANES`` (3 where undefined); the
+       derivative's design description sets it to 4, and its flow variant passes it to
+       synthesis and equivalence.
+     - The derivative's bench prints LANES 4 in every run, with an ideal of 169,856 cycles in
+       the workload run; its RTL check and the equivalence of its routed netlist pass (record of
+       runs 37 to 39). Both grades' netlists synthesize byte for byte as in release 1.2 from the
+       changed RTL and are proved equal to it in their sign-off runs.
+     - closed
+   * - D3
+     - The cell setting is the planned size and the size check allows 1.5 times it, so 198,000
+       admits 297,000 synthesized cells against the 86,788 measured.
+     - low
+     - Kept at twice the estimate, as the block's limits set it, since synthesis settings alone
+       move the count by half. Growth is shown against the first synthesis.
+     - Synthesized and placed cells of every derivative run against 86,788 and 95,064 in its
+       run records (records of runs 33 to 36 and 37 to 39).
      - closed
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
