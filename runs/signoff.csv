@@ -29,3 +29,18 @@ tau_1600,setup_slack_ns,0.006286
 tau_1600,synth_cells,69585
 tau_1600,timed_endpoints,78646
 tau_1600,wire_length_um,566534
+tau_l4,bench_cycles,170027
+tau_l4,bench_throughput_pct,99.9
+tau_l4,cell_area_um2,16166.9
+tau_l4,core_area_um2,52752.9
+tau_l4,die_area_um2,55211.3
+tau_l4,excepted_endpoints,352
+tau_l4,exceptions,14
+tau_l4,hold_slack_ns,0.004103
+tau_l4,max_delays_ns,0.68
+tau_l4,period_ns,0.68
+tau_l4,power_mw,167.724
+tau_l4,setup_slack_ns,0.01696
+tau_l4,synth_cells,86347
+tau_l4,timed_endpoints,97996
+tau_l4,wire_length_um,675651
