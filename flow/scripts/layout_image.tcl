@@ -54,6 +54,14 @@ set units {
     {"result path"                    3 #dc00dc {u_result_writer u_result_queue u_result_out}}
     {"weight store and register port" 4 #dc0000 {u_control}}
 }
+
+# The fourth lane of the derivative takes the last highlight group
+foreach inst [$block getInsts] {
+    if {[string match {u_lane\\\[3\\\]*} [$inst getName]]} {
+        lappend units {"lane 3" 6 #780078 {{u_lane\[3\]}}}
+        break
+    }
+}
 set group_of {}
 foreach unit $units {
     foreach top [lindex $unit 3] { dict set group_of $top [lindex $unit 1] }
