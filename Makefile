@@ -23,10 +23,10 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(CONFIG)_bench
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(CONFIG)_test
 
 # ----------------------------------------------------------------------------
 # Layout, one pass through every stage
@@ -44,7 +44,7 @@ flow:
 # ----------------------------------------------------------------------------
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/$(CONFIG)_early
 
 layout-check:
 	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
@@ -206,4 +206,4 @@ signoff:
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(addprefix $(BUILD_ROOT)/,flow eq own scan views) build/signoff/$(CONFIG)
+	rm -rf $(addprefix $(BUILD_ROOT)/,flow eq own scan views) build/signoff/$(CONFIG) build/signoff/$(CONFIG)_*
