@@ -730,3 +730,117 @@ same order, with the same directions, uses and layers, on the same edges and in 
 along each edge. The outline and the pin positions are not compared. ``make
 lef-compare-l4-negative`` shows the comparison failing on a copy with two pins exchanged and on a
 copy with one pin moved to the opposite edge.
+
+The derivative's die is 287.604 x 191.97 um. Its pins keep the edges, layers, pitches and order of
+``tau`` at positions that the pin script takes from the larger die. The west and east pins stand
+10.8 um higher (cand_tvalid at y = 103.788 um, res_tvalid at y = 117.42 um), the south pins 7.92 um
+further east (clk at x = 123.756 um) and the north scan pins 15.84 um further east. The figures
+below come from run 37 (record "Runs 37 to 39: sign-off of the derivative and of the grades"), a
+clean build of the layout; the release run 40 (record "Runs 40 to 44: release 1.3") gave the same
+sign-off figures. The derivative's clock figures are listed below (final report, extracted
+parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - clk, SS
+     - clk, FF
+     - clk_csr, SS
+     - clk_csr, FF
+   * - Sinks (registers and macros)
+     - 23,369 and 12
+     - 23,369 and 12
+     - 91
+     - 91
+   * - Insertion, min to max (ps)
+     - 319.1 to 358.6
+     - 171.6 to 204.0
+     - 136.1 to 137.7
+     - 71.6 to 72.9
+   * - Mean arrival at the registers (ps)
+     - 340.6
+     - 191.1
+     - 136.9
+     - 72.2
+   * - Macro clock pins (ps)
+     - 319.1 to 337.5
+     - 181.9 to 204.0
+     -
+     -
+   * - Spread (ps)
+     - 39.5
+     - 32.4
+     - 1.6
+     - 1.3
+   * - Port registers from the mean (ps)
+     - -21.4 to +9.8
+     - -19.5 to +5.4
+     - -0.9 to +0.7
+     - -0.6 to +0.7
+
+Sign-off measured 41.1 ps of clock skew, 20.2 ps of port skew and a mean clk arrival of 342.0 ps at
+SS and 192.4 ps at FF. The top balances its clk sinks that talk to the derivative against 340.6 ps
+at SS and 191.1 ps at FF, 7.2 and 7.6 ps later than for ``tau``, and its clk_csr sinks against
+136.9 and 72.2 ps.
+
+The port budgets are those of ``tau``. The worst setup path of each port group at SS is listed
+below (``make setup-terms``, project constraints, 6_setup_terms_680.rpt of run 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Port group
+     - Worst path end
+     - Share (ps)
+     - Used (ps)
+     - Slack (ps)
+   * - Stream inputs
+     - u_hist_in.input_valid_q
+     - 390
+     - 268.6
+     - +121.4
+   * - hist_tready, cand_tready
+     - hist_tready
+     - 390
+     - 249.6
+     - +140.4
+   * - Descriptor inputs
+     - u_desc_in.input_valid_q
+     - 360
+     - 279.5
+     - +80.5
+   * - desc_ready
+     - desc_ready
+     - 360
+     - 241.4
+     - +118.6
+   * - res_tready
+     - u_result_out.u_output_gate enable
+     - 320
+     - 299.3
+     - +20.7
+   * - Result outputs
+     - res_tdata[152]
+     - 320
+     - 291.8
+     - +28.2
+   * - Register port inputs, outputs (clk_csr)
+     - hold_address_q[6], csr_rdata[28]
+     - 1480
+     - 167.6, 303.9
+     - +1312.4, +1176.1
+   * - scan_in, scan_out (100 ps budget)
+     - a lane-3 carry-save register, scan_out[9]
+     - 560
+     - 478.1, 511.3
+     - +81.9, +48.7
+
+Each active macro counts 4 mW (256x128) and 3 mW (64x256), as in ``tau``. The static drop is 1.25%
+on VDD and 1.30% on VSS, fed at the M9 supply pins, and the workload run takes 167.7 mW at TT,
+95.7 mW of it in the macros. The Vt mix after recovery is 92.5% RVT, 6.2% LVT and 1.4% SLVT of
+96,346 cells, with 42.8 uW of cell leakage at TT (69.1 uW before recovery). Scan has the 16 chains
+of ``tau``, 1,557 or 1,558 flops in each of chains 0 to 14 and 91 in chain 15, so a shift takes
+1,590 cycles.

@@ -22,7 +22,8 @@ core.
 
 The parameter ``LANES`` sets the number of candidate lanes. It is 3, the default of the top
 module, chosen after the first synthesis as the value whose placed cell count comes nearest to
-78,000 (section Lane count). The design accepts 2 to 5. Every lane, macro and interface is built at
+78,000 (section Lane count), and 4 in the derivative ``tau_l4`` (section Four-lane derivative).
+The design accepts 2 to 5. Every lane, macro and interface is built at
 full size from the first synthesis.
 
 The main figures are listed below.
@@ -38,7 +39,7 @@ The main figures are listed below.
    * - Register clock, ``clk_csr``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
    * - Candidate lanes
-     - ``LANES`` = 3 (2 to 5 accepted)
+     - ``LANES`` = 3 (2 to 5 accepted), 4 in the derivative ``tau_l4``
    * - Sustained rate
      - one pair every 32/``LANES`` cycles, within 5%
    * - History length, candidates, segments
@@ -88,6 +89,67 @@ port-register window and the Vt mix. The constraints take the core period from `
 (680 ps where it is not set), and every period-based figure follows it. The grade's layout differs
 in its synthesis at 625 ps, an SLVT clock gate on the result registers, whose enable res_tready
 drives, and a clock schedule with the macros and the stream-input registers nearer the mean.
+
+Four-lane derivative
+--------------------
+
+The derivative ``tau_l4`` is the same RTL with ``LANES`` = 4, at the 1.47 GHz grade's clocks, on
+an outline of its own. It sustains one pair every 8 cycles. The lane count reaches the top
+through the define ``TAU_LANES``, which the derivative's design description and its flow variant
+set to 4. Without it the top's ``LANES`` is 3, so the two grades' netlists are those of release
+1.2. The testbench sets no parameter and reads the lane count from the ID register.
+
+Clocks, modes, port prefixes, pin edges and pin order, port budgets, macros and their orientation
+rules, the power of each active macro, the IR drop limit, the layers, the clock windows, the Vt
+mix and the throughput bar are those of ``tau``. The differences are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``tau``
+     - ``tau_l4``
+   * - ``LANES``, sustained rate
+     - 3, one pair every 10.7 cycles
+     - 4, one pair every 8 cycles
+   * - Die
+     - 271.782 x 181.17 um
+     - 287.604 x 191.97 um
+   * - Core
+     - 265.302 x 176.85 um
+     - 281.124 x 187.65 um, from (3.24, 2.16) um
+   * - Clock tree buffers
+     - up to the tree builder's default spacing
+     - up to 120 um apart
+   * - Build folder, flow variant
+     - build/, base
+     - build/tau_l4/, l4
+   * - Hand-off macro and views
+     - tau (tau.lef, tau_slow.lib and their kin)
+     - tau_l4 (tau_l4.lef, tau_l4_slow.lib and their kin)
+
+The derivative's outline follows section Die size from its own first placement (run 33), which
+held 15,823.5 um² of standard cells and 206.2 um² of taps. With the 17,157 um² of macros, 63%
+asks for a core of 52,677 um², or 281.1 x 187.4 um at 1.5 to 1, rounded up to 5,206 sites by
+695 rows. The first placement on the fixed outline measured 62.9% (run 34).
+
+The floorplan is the block's. The macro row stands flush with the north core edge from the west
+edge and ends 43.9 um short of the east edge, and the band below it is 99.4 um high. The shared
+units keep to the centre. No placement region or guide is used: a region for lanes 0 and 1 west
+of the weight macro and one for lanes 2 and 3 east of it pushed the shared units to the edges,
+doubled the wire length and failed the broadcasts by 74 to 310 ps at placement (run 34). Without
+one, 34% to 59% of each lane lies on its planned side of the weight macro. The pins keep their
+order, edges and layers at positions that the pin script takes from the larger die.
+
+The clock tree reaches 23,369 registers and clock gates and 12 macros. With the block's tree
+settings it reached them 341.7 to 388.1 ps after the pin at SS (run 35), because the lanes'
+larger gated branches took one more level of repeaters. With the tree's buffers allowed 120 um
+apart, the insertion is 319.1 to 358.6 ps at SS (macros 319.1 to 337.5 ps), the spread of all
+sinks 39.5 ps at SS and 32.4 ps at FF, and the port registers stand -21.4 to +9.8 ps from the
+registers' mean (run 37). The block's clock schedules of the macros and stream-input registers
+carry over unchanged. Chains 0 to 14 hold 1,557 or 1,558 flops each and chain 15 the 91 clk_csr
+flops, so a shift takes 1,590 cycles.
 
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the
@@ -1040,3 +1102,92 @@ The cases are basic (two users, both models, three segments with an empty one, a
 four lanes), extremes (saturation at every requantization, maximum shifts, one-item segments, the
 40-bit and 48-bit bounds, histories of 1 and 1,024 items, starts beyond the length, reserved bits
 set) and models (alternating models with different shifts and scales).
+
+Known weaknesses
+================
+
+The weaknesses below are known and stay open. Each names the run or record that showed it.
+
+Timing and clocks
+-----------------
+
+- Hold is thin in every configuration at FF: +6.3 ps in ``tau`` (the chain hop from
+  u_lane[1].u_stage_layer2.info[5] into the weight store), +4.9 ps in ``tau_1600`` (an SRAM input)
+  and +4.1 ps in ``tau_l4`` (scan_in[8] into a lane's scale total). The repair after global routing
+  brings every end to the 10 ps margin, and extraction takes up to 7 ps off some of them.
+- The 1.6 GHz grade has +6.3 ps of setup at SS on res_tready's path to
+  u_result_out.spare_valid_q, which runs through three hold buffers that guard the register's
+  other inputs. Its macros stand 3.0 ps above the 300 ps insertion floor.
+- The 1.6 GHz grade's clock schedule came out 9 to 14 ps off the placement estimate's aim for one
+  macro and for the descriptor registers (run 25), so the grade aims them nearer the mean, which
+  costs hold buffers on the SRAM inputs.
+- Setup in ``tau`` is +16.4 ps at sign-off. The worst paths are in the pooling and layer-1
+  carry-save trees, where the capture register sits on a clock leaf 50 to 65 ps earlier than the
+  launching one. Putting both on one leaf would give about 20 ps. Not tried.
+- No useful skew is used in any configuration.
+- The derivative's tree needed its buffers spaced up to 120 um apart to stay under 380 ps (run
+  36). Only one other tree setting was tried.
+
+Floorplan
+---------
+
+- Without a placement region, each lane is placed in parts on both sides of the weight macro, and
+  in the derivative only 34% to 59% of each lane lies on its planned side (run 34). Regions by lane
+  (run 24) and by halves (run 34) placed the lanes but pushed the shared units to the edges, and
+  were dropped. A region over the critical lane groups alone was not tried.
+- Every configuration was built from one placement seed. Groups inside a lane move by 50 to 70 ps
+  at placement with the seed alone (record of runs 24 to 26).
+
+Hold buffers
+------------
+
+- The chain hops to a later leaf inside the reorder's 4 ps step still take about 150 buffers in
+  ``tau``. A strict latest-first order inside each step might save up to half of them. Not tried.
+- The SRAM inputs of ``tau`` take 1,769 hold buffers with a median hold slack of 53 ps at FF,
+  since several macros' repair choices stood up to 28 ps after their aim and many inputs share a
+  driver.
+- The descriptor input registers of ``tau`` stay at the mean, since no feed of their clock gate lay
+  between -20 ps and the mean.
+
+Verification
+------------
+
+- Two mutants survive in the derivative's mutant run, one in ``tau``'s. The stuck bit of a
+  frame-cycle comparison (next_cycle >= 10 with bit 0 stuck at 0) never changes its result. The
+  derivative's second survivor sets lane 0's sum-stage flag out of reset. The frame counter
+  reloads that flag before the next stage takes it, so by reasoning it changes no output. Neither
+  was proved equivalent, and the locked testbench takes no new test.
+- The review's stage-gate assertions compare each gate enable with the expression that it is built
+  from, so they guard later edits only. The partial-tile behaviour itself is checked by the
+  testbench's review run.
+- The planted clock-window fault puts a delay cell on the latest port register's clock pin in a
+  copy of the final database, with its new pins unrouted, so only their pin loads count.
+- The lane spread check was seen to fail on a lane moved to the wrong side, on a missing weight
+  macro and on an unreadable database. Its branches for a missing lane and an empty lane were
+  never run.
+- The derivative's LEF comparison reads the pins in file order, which the abstract writer sorts by
+  name, so the order along each edge is the comparison that counts. The SPEF design name of the
+  views is not read back.
+- The grade's plan quotes 292.2 ps used on res_tready and +1.6 ps on the scan ports at 625 ps on
+  release 1.1's layout. ``make setup-terms`` measured 293.8 ps and +23.4 ps, and the source of the
+  plan's figures was not found. The Vt estimate of ``make vt-budget`` swaps in memory and was not
+  timed for hold, slew or leakage.
+
+Estimates and coverage of the sign-off run
+------------------------------------------
+
+- Paths through the SRAM macros, their leakage and their share of power and IR drop rest on the
+  kit's abstract, typical-only views and are estimates.
+- The static IR drop is fed over the block's own M9 supply pins, since the chip's bump plan is not
+  known at this level.
+- The rule deck ran on 107 of ``tau``'s 532 windows and 116 of ``tau_l4``'s 580. LVS traced metal
+  and vias to the cells' pins without extracting devices, since the kit has no LVS deck. The power
+  check's activity has no glitches.
+- The delivered SDC holds at SS. The views were timed at SS only and compared arc by arc across
+  the three corners.
+- The clock power of ``tau`` is 0.1 mW above release 1.0's (12.4 against 12.3 mW), for the tap
+  buffers and larger clock gates of the schedule.
+- A lane takes about 19,000 cells against the plan's 16,000, so ``tau`` places 76,217 cells
+  against the estimate of 78,000 and ``tau_l4`` 96,346 against about 99,000.
+- The register count of the first synthesis grew from 16,591 (run 1) to 18,605 at three lanes
+  and to 23,460 at four. The cause was not traced.

@@ -339,3 +339,125 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,071
      - r15_release
+   * - 33
+     - 2f7f106, ``tau_l4``
+     - synthesis and placement on the estimated outline
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,824
+     - r16_derivative_plan
+   * - 34
+     - 9e6c8d3, ``tau_l4``
+     - placement and global route on the fixed outline, without and with the lane guide
+     - -78.1 / -339.5
+     - n/a
+     - n/a
+     - 0 / 4,626
+     - n/a
+     - 15,824
+     - r16_derivative_plan
+   * - 35
+     - 9e6c8d3, ``tau_l4``
+     - routing, Vt recovery; clk insertion over 380 ps
+     - +14.2
+     - 0
+     - +9.0
+     - 1
+     - 0
+     - 16,147
+     - r16_derivative_plan
+   * - 36
+     - 9f55440, ``tau_l4``
+     - routing, Vt recovery, own checks
+     - +10.2
+     - 0
+     - +5.0
+     - 1
+     - 0
+     - 16,167
+     - r16_derivative_plan
+   * - 37
+     - 77e5bf9, ``tau_l4``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, rows recorded
+     - +10.2
+     - 0
+     - +5.0
+     - 1
+     - 0
+     - 16,167
+     - r17_derivative_signoff
+   * - 38
+     - 77e5bf9, grade ``tau_1600``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, record 17 of 17
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r17_derivative_signoff
+   * - 39
+     - 1ae282e, grade ``tau``
+     - stopped in the flow after 12 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r17_derivative_signoff
+   * - 40
+     - 134b904 (release 1.3), ``tau_l4``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +10.2
+     - 0
+     - +5.0
+     - 1
+     - 0
+     - 16,167
+     - r18_release
+   * - 41
+     - 134b904 (release 1.3), grade ``tau``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r18_release
+   * - 42
+     - 134b904 (release 1.3), grade ``tau_1600``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r18_release
+   * - 43
+     - 8812b3a (release 1.2), grade ``tau``
+     - flow rebuilt for the comparison with run 41
+     - +7.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 12,961
+     - r18_release
+   * - 44
+     - 8812b3a (release 1.2), grade ``tau_1600``
+     - flow rebuilt for the comparison with run 42
+     - +6.3
+     - 0
+     - +7.7
+     - 1
+     - 0
+     - 13,071
+     - r18_release
