@@ -149,7 +149,8 @@ apart, the insertion is 319.1 to 358.6 ps at SS (macros 319.1 to 337.5 ps), the 
 sinks 39.5 ps at SS and 32.4 ps at FF, and the port registers stand -21.4 to +9.8 ps from the
 registers' mean (run 37). The block's clock schedules of the macros and stream-input registers
 carry over unchanged. Chains 0 to 14 hold 1,557 or 1,558 flops each and chain 15 the 91 clk_csr
-flops, so a shift takes 1,590 cycles.
+flops, so a shift takes 1,590 cycles. The derivative's sign-off figures beside those of ``tau`` are
+tabled in the run record "Runs 40 to 44: release 1.3", section Derivative against tau.
 
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the

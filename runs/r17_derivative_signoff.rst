@@ -30,6 +30,12 @@ run 38 37 minutes. The derivative's bench printed LANES 4 in each of its eleven 
 workload run measured 170,027 cycles against an ideal of 169,856 (99.9%). Its RTL check and the
 equivalence of its routed netlist with the four-lane RTL passed.
 
+Run 37's sign-off counted 86,347 synthesized cells without the macros (86,359 with them, 0.5% under
+the 86,788 of the four-lane row of the specification, section Lane count, from the first synthesis)
+and 96,346 placed cells in the final layout, 2.7% under the row's estimate of 99,000 after the
+tree and hold repair. Its placement before the tree was not counted; run 40 counts 92,465 there,
+against the row's 95,064 (record "Runs 40 to 44: release 1.3").
+
 Run 38's synthesized netlist and final DEF are byte for byte those of release 1.2's run 32, so the
 define leaves the grade as released. The 1.47 GHz grade's netlist, synthesized from the changed
 RTL at commit c716a37, is byte for byte that of release 1.2 as well.

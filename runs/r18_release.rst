@@ -204,6 +204,97 @@ constraints, +454.7 ps in shift) and those of record "Runs 31 and 32: release 1.
 ``make picture`` in each clone wrote layout pictures equal, byte for byte, to doc/tau_layout.png,
 doc/tau_1600_layout.png and doc/tau_l4_layout.png.
 
+Derivative against tau
+======================
+
+The table below sets the derivative of run 40 beside ``tau`` of run 41. Cells and area come from
+the sign-off run's figures (report.json), the unit report (``make unit-report``) and the placed
+DEF, hold buffers from the flow's hold-class report of the routed layout (6_hold_classes.rpt),
+the Vt shares and leakage from the Vt check, insertion and the chains from the own checks. The
+cells are set against the four-lane row of the specification (section Lane count), which came
+from the block's first synthesis (run 1), as design review D3 asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``tau`` (run 41)
+     - ``tau_l4`` (run 40)
+   * - Synthesized cells with the 12 macros (sign-off's count, without them)
+     - 67,343 (67,331)
+     - 86,359 (86,347)
+   * - Synthesized cells against the first synthesis's four-lane row (86,788, run 1)
+     - n/a
+     - -0.5%
+   * - Registers
+     - 18,605
+     - 23,460
+   * - Standard-cell area after synthesis (unit report)
+     - 10,543.6 um²
+     - 13,501.2 um²
+   * - Placed standard cells before the tree, without taps
+     - 71,984
+     - 92,465
+   * - Placed cells before the tree against the four-lane row (95,064, run 1)
+     - n/a
+     - -2.7%
+   * - Placed cells after hold repair and recovery
+     - 76,217
+     - 96,346
+   * - Standard-cell area, final (sign-off)
+     - 12,765.6 um²
+     - 16,166.9 um²
+   * - Core
+     - 265.302 x 176.85 um
+     - 281.124 x 187.65 um
+   * - Die
+     - 271.782 x 181.17 um (49,238.7 um²)
+     - 287.604 x 191.97 um (55,211.3 um²)
+   * - Utilization, first placement and final
+     - 63.3%, 64.2%
+     - 62.9%, 63.6%
+   * - Wire length
+     - 574,553 um
+     - 675,651 um
+   * - Hold buffers: SRAM inputs, chain hops, port inputs, other (total)
+     - 1,769, 301, 800, 472 (3,342)
+     - 968, 336, 690, 1,053 (3,047)
+   * - SLVT, LVT, RVT before recovery
+     - 2.4%, 15.5%, 82.1%
+     - 2.6%, 13.5%, 83.9%
+   * - SLVT, LVT, RVT after recovery
+     - 1.2%, 6.1%, 92.7%
+     - 1.4%, 6.2%, 92.5%
+   * - Cell leakage at TT, before and after recovery
+     - 54.7 uW, 32.6 uW
+     - 69.1 uW, 42.8 uW
+   * - Power of the workload run at TT: cells (clock), macros
+     - 59.4 mW (12.4 mW), 95.6 mW
+     - 72.0 mW (14.5 mW), 95.7 mW
+   * - Static IR drop, VDD and VSS
+     - 1.37%, 1.22%
+     - 1.25%, 1.30%
+   * - clk insertion at SS (own check), skew (sign-off)
+     - 305.0 to 351.3 ps, 34.0 ps
+     - 319.1 to 358.6 ps, 41.1 ps
+   * - Setup at SS, functional mode; hold at FF
+     - +16.4 ps; +6.3 ps
+     - +17.0 ps; +4.1 ps
+   * - Throughput of the workload run (cycles)
+     - 99.91% (179,721)
+     - 99.90% (170,027)
+   * - Chain lengths, shift cycles
+     - 0 to 14: 1,234 or 1,235, 15: 91; 1,267
+     - 0 to 14: 1,557 or 1,558, 15: 91; 1,590
+
+The fourth lane adds 19,016 synthesized cells, about the 18,939 of lane 3 in the unit report, 4,855
+registers and 3,401 um² of final cell area. The derivative's tree reaches its latest sink 7.3 ps
+later than that of ``tau``. It holds 295 fewer hold buffers although it has 4,855 more registers:
+its SRAM inputs take 801 fewer and its port inputs 110 fewer, its chain hops 35 more and the other
+endpoints 581 more. Why was not traced (section Hold buffers of record "Runs 37 to 39: sign-off of
+the derivative and of the grades").
+
 Targets
 =======
 
