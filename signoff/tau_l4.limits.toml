@@ -3,9 +3,9 @@
 # specification plans, on an outline of its own: 1.5 wide to 1 high at 63%
 # utilization of its first placement. Clocks, modes, port budgets, macro
 # powers, IR drop, layers and throughput are those of the 1.47 GHz block.
-# The outline enters these limits as a goal on the die area once the first
-# placement has fixed it. The insertion window, skew, port-register window,
-# utilization and Vt mix are measured by the project's own checks.
+# The outline is a goal on the die area, fixed at the derivative's first
+# placement. The insertion window, skew, port-register window, utilization
+# and Vt mix are measured by the project's own checks.
 kind  = "block"
 kit   = "asap7"
 cells = 198000                     # ceiling, twice the estimated 99,000 placed cells at four lanes
@@ -81,3 +81,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 95.0
+
+# Outline fixed at the first placement: 287.604 x 191.97 um, 1.5 to 1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 55190.0
+max    = 55230.0

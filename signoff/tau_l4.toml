@@ -51,15 +51,3 @@ build   = "python3 tests/faults/damage_def.py slvt build/tau_l4/flow/results/asa
 command = "make CONFIG=tau_l4 vt-mix"
 says    = "vt_mix: FAIL slvt"
 needs   = ["build/tau_l4/flow/results/asap7/tau/l4/6_final.def"]
-
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# Fixed at the derivative's first placement: 287.604 x 191.97 um, 1.5 to 1,
-# 63% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min    = 55190.0
-max    = 55230.0
