@@ -7,6 +7,7 @@
 # equivalence (equiv), the own checks after sign-off (own-checks) and the
 # hand-off views (views), for the configuration that CONFIG names
 include mk/configs.mk
+include mk/eco.mk
 include tools/tools.mk
 include tools/equiv.mk
 include mk/own_checks.mk
@@ -189,9 +190,18 @@ ci-layout:
 # flow's results against the open list.
 SIGNOFF_ARGS ?= -j 6
 
+# An ECO configuration rebuilds its base through the final layout first, then
+# patches a copy of the sources and runs the ECO on the base's routed database.
 signoff:
+ifeq ($(ECO_NAME),)
 	rm -rf $(BUILD_ROOT)/flow $(BUILD_ROOT)/eq
 	$(MAKE) flow
+else
+	rm -rf $(BASE_BUILD_ROOT)/flow $(BASE_BUILD_ROOT)/eq $(BUILD_ROOT)
+	$(MAKE) CONFIG=$(BASE_CONFIG) flow
+	$(MAKE) eco-source
+	$(MAKE) eco-layout
+endif
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) clock-check

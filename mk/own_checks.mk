@@ -24,11 +24,11 @@ own-negative: reset-sim-negative vt-mix-negative utilization-negative
 # ----------------------------------------------------------------------------
 
 reset-sim:
-	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset $(RESET_SIM_ARGS)
 
 # A stream ready flop without reset, in a copy of the RTL
 reset-sim-negative:
-	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset_fault -fault
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset_fault -fault $(RESET_SIM_ARGS)
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage at TT

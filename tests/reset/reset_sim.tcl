@@ -8,8 +8,8 @@
 # Arguments
 # ----------------------------------------------------------------------------
 
-set options [dict create -work build/own/reset -seeds 4 -fault 0]
-set usage "usage: reset_sim.tcl \[-work DIR\] \[-seeds N\] \[-fault\]"
+set options [dict create -work build/own/reset -seeds 4 -fault 0 -rtl ""]
+set usage "usage: reset_sim.tcl \[-work DIR\] \[-seeds N\] \[-rtl DIR\] \[-fault\]"
 for { set i 0 } { $i < [llength $argv] } { incr i } {
   set key [lindex $argv $i]
   if { $key == "-fault" } {
@@ -88,7 +88,12 @@ proc simulate { name list extra } {
 
 set bench [list $root/tests/reset/icg_model.sv $root/tests/reset/reset_tb.sv]
 set macros [lsort [glob -directory $root/sim/macros *.sv]]
-set design [rtl_sources $root/rtl]
+# -rtl names another copy of the RTL, such as an ECO's patched one
+set rtl_dir [dict get $options -rtl]
+if { $rtl_dir == "" } {
+  set rtl_dir $root/rtl
+}
+set design [rtl_sources $rtl_dir]
 
 # A stream input's ready flop loses its reset in a copy of the RTL, and the
 # port is then open during the core reset.
@@ -98,7 +103,7 @@ if { [dict get $options -fault] } {
   set copy $work/fault_rtl
   file delete -force $copy
   file mkdir $copy
-  foreach file [glob -directory $root/rtl *.sv] {
+  foreach file [glob -directory $rtl_dir *.sv] {
     file copy $file $copy
   }
   set stream [open $copy/tau_stream_in.sv]

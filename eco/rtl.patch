@@ -1,0 +1,213 @@
+--- a/rtl/tau_control.sv
++++ b/rtl/tau_control.sv
+@@ -53,6 +53,10 @@
+   logic         load_request;
+   logic         load_model;
+   logic         load_done;
++  logic         readback_request;
++  logic [5:0]   readback_address;
++  logic         readback_valid;
++  logic [255:0] readback_data;
+   logic [1:0]   busy;
+ 
+   tau_csr_bridge u_bridge (
+@@ -96,6 +100,10 @@
+     .load_request     (load_request),
+     .load_model       (load_model),
+     .load_done        (load_done),
++    .readback_request (readback_request),
++    .readback_address (readback_address),
++    .readback_valid   (readback_valid),
++    .readback_data    (readback_data),
+     .busy             (busy),
+     .model_ready      (model_ready),
+     .hist_tlast_error (hist_tlast_error),
+@@ -118,6 +126,10 @@
+     .load_request     (load_request),
+     .load_model       (load_model),
+     .load_done        (load_done),
++    .readback_request (readback_request),
++    .readback_address (readback_address),
++    .readback_valid   (readback_valid),
++    .readback_data    (readback_data),
+     .params0          (params0),
+     .params1          (params1),
+     .user_start       (user_start),
+--- a/rtl/tau_pkg.sv
++++ b/rtl/tau_pkg.sv
+@@ -25,6 +25,8 @@
+   localparam logic [15:0] ADDR_ID          = 16'h0201;
+   localparam logic [15:0] ADDR_STATUS      = 16'h0202;
+   localparam logic [15:0] ADDR_ERROR_CLEAR = 16'h0203;
++  localparam logic [15:0] ADDR_WEIGHT_MEM  = 16'h0800;
++  localparam logic [7:0]  ID_REVISION      = 8'd1;
+ 
+   // Register set of one model, loaded from words 16 and 17
+   typedef struct packed {
+--- a/rtl/tau_regs.sv
++++ b/rtl/tau_regs.sv
+@@ -24,6 +24,10 @@
+   output logic         load_request,
+   output logic         load_model,
+   input  logic         load_done,
++  output logic         readback_request,
++  output logic [5:0]   readback_address,
++  input  logic         readback_valid,
++  input  logic [255:0] readback_data,
+   input  logic [1:0]   busy,
+ 
+   output logic [1:0]   model_ready,
+@@ -38,6 +42,7 @@
+   // ==========================================================================
+ 
+   logic       is_weight;
++  logic       is_weight_memory;
+   logic       is_model_ctrl;
+   logic       is_id;
+   logic       is_status;
+@@ -45,13 +50,14 @@
+   logic [2:0] slice;
+   logic       commit_model;
+ 
+-  assign is_weight      = request_address[15:9] == 7'd0;
+-  assign is_model_ctrl  = request_address == ADDR_MODEL_CTRL;
+-  assign is_id          = request_address == ADDR_ID;
+-  assign is_status      = request_address == ADDR_STATUS;
+-  assign is_error_clear = request_address == ADDR_ERROR_CLEAR;
+-  assign slice          = request_address[2:0];
+-  assign commit_model   = request_address[8];
++  assign is_weight        = request_address[15:9] == 7'd0;
++  assign is_weight_memory = request_address[15:9] == ADDR_WEIGHT_MEM[15:9];
++  assign is_model_ctrl    = request_address == ADDR_MODEL_CTRL;
++  assign is_id            = request_address == ADDR_ID;
++  assign is_status        = request_address == ADDR_STATUS;
++  assign is_error_clear   = request_address == ADDR_ERROR_CLEAR;
++  assign slice            = request_address[2:0];
++  assign commit_model     = request_address[8];
+ 
+   // ==========================================================================
+   // Request sequencing
+@@ -63,6 +69,7 @@
+   logic       commit_write;
+   logic       commit_refused;
+   logic       control_write;
++  logic       readback;
+   logic [1:0] load_refused;
+   logic [1:0] load_todo_q;
+   logic [1:0] ready_q;
+@@ -75,12 +82,16 @@
+   assign commit_write   = request_write & is_weight & (slice == 3'd7);
+   assign commit_refused = ready_q[commit_model] | busy[commit_model];
+   assign control_write  = request_write & is_model_ctrl;
++  assign readback       = ~request_write & is_weight_memory;
+   assign load_refused   = request_data[1:0] & ~ready_q & busy;
+ 
+   // A commit and a model load take a first cycle for their checks, then run
+-  // against the weight memory. Every other access ends in its first cycle.
++  // against the weight memory. A read-back ends when its data is valid.
++  // Every other access ends in its first cycle.
+   always_comb begin
+-    if (!started_q) begin
++    if (readback) begin
++      request_done = request_valid & readback_valid;
++    end else if (!started_q) begin
+       request_done = request_valid & ~(commit_write & ~commit_refused) & ~control_write;
+     end else if (commit_write) begin
+       request_done = request_valid & commit_done;
+@@ -105,6 +116,10 @@
+   assign load_request   = request_valid & started_q & control_write & (load_todo_q != 2'b00);
+   assign load_model     = ~load_todo_q[0];
+ 
++  // Weight memory read-back, from the first cycle of the request
++  assign readback_request = request_valid & readback;
++  assign readback_address = request_address[8:3];
++
+   // ==========================================================================
+   // Model ready bits
+   // ==========================================================================
+@@ -178,10 +193,13 @@
+     request_rdata = '0;
+     if (is_weight) begin
+       request_rdata = staging[32*slice +: 32];
++    end else if (is_weight_memory) begin
++      request_rdata = readback_data[32*slice +: 32];
+     end else if (is_model_ctrl) begin
+       request_rdata[1:0] = ready_q;
+     end else if (is_id) begin
+-      request_rdata[7:0] = 8'(LANES);
++      request_rdata[7:0]  = 8'(LANES);
++      request_rdata[15:8] = ID_REVISION;
+     end else if (is_status) begin
+       request_rdata[2:0] = error_q;
+       request_rdata[9:8] = busy;
+--- a/rtl/tau_weight_store.sv
++++ b/rtl/tau_weight_store.sv
+@@ -21,6 +21,10 @@
+   input  logic                   load_request,
+   input  logic                   load_model,
+   output logic                   load_done,
++  input  logic                   readback_request,
++  input  logic [5:0]             readback_address,
++  output logic                   readback_valid,
++  output logic [255:0]           readback_data,
+ 
+   output tau_pkg::model_params_t params0,
+   output tau_pkg::model_params_t params1,
+@@ -89,6 +93,8 @@
+   logic [1:0] load_step_q;
+   logic       load_read;
+   logic       commit_write;
++  logic       readback_read;
++  logic       readback_valid_q;
+   logic       bias_capture;
+   logic       layer2_capture;
+ 
+@@ -96,6 +102,22 @@
+   assign commit_write = commit_request & port_free;
+   assign commit_done  = commit_write;
+ 
++  // Read-back
++  // The mark of valid read data is cleared by both resets, so a read cut by
++  // a reset is made again after it rather than taking the data of an idle
++  // cycle.
++  assign readback_read = readback_request & port_free & ~readback_valid_q;
++
++  always_ff @(posedge clk) begin
++    if (rst_core || rst_bridge) begin
++      readback_valid_q <= 1'b0;
++    end else begin
++      readback_valid_q <= readback_read;
++    end
++  end
++
++  assign readback_valid = readback_valid_q;
++
+   // Load steps: 0 reads word 16, 1 takes word 16 and reads word 17 when the
+   // port is free, 2 waits to read word 17, 3 takes word 17.
+   assign load_read = load_request & port_free & (load_step_q != 2'd3);
+@@ -143,13 +165,15 @@
+   logic [5:0]   memory_address;
+   logic [255:0] read_data;
+ 
+-  assign memory_enable = layer1_read_q | commit_write | load_read;
++  assign memory_enable = layer1_read_q | commit_write | load_read | readback_read;
+ 
+   always_comb begin
+     if (layer1_read_q) begin
+       memory_address = {layer1_model_q, 1'b0, layer1_word_q};
+     end else if (commit_request) begin
+       memory_address = commit_address;
++    end else if (readback_request) begin
++      memory_address = readback_address;
+     end else begin
+       memory_address = {load_model, (load_step_q == 2'd0) ? 5'(WORD_BIAS1) : 5'(WORD_LAYER2)};
+     end
+@@ -164,6 +188,8 @@
+     .read_data  (read_data)
+   );
+ 
++  assign readback_data = read_data;
++
+   // ==========================================================================
+   // Weight broadcast
+   // ==========================================================================
