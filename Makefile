@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include mk/own_checks.mk
 include mk/views.mk
+include mk/eco_layout.mk
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
@@ -33,11 +34,18 @@ test:
 # Layout, one pass through every stage
 # ----------------------------------------------------------------------------
 
+# An ECO configuration's layout is the ECO on its base's routed database,
+# which must be built first (make CONFIG=BASE flow).
 flow:
+ifeq ($(ECO_NAME),)
 	$(MAKE) place
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) final
+else
+	$(MAKE) eco-source
+	$(MAKE) eco-layout
+endif
 	$(MAKE) final-image
 
 # ----------------------------------------------------------------------------
@@ -48,8 +56,8 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/$(CONFIG)_early
 
 layout-check:
-	LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
-	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains_placed.txt \
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
+	LAYOUT_CHAINS=$(PLACED_CHAINS) \
 	    openroad -exit -no_init scripts/check_layout.tcl
 
 routed-check:
@@ -162,13 +170,15 @@ vt-budget:
 # ----------------------------------------------------------------------------
 
 # The released block and the four-lane derivative are built through routing,
-# and the derivative's bench runs beside the block's tests.
-CI_CONFIGS = tau tau_l4
+# and ECO 1 on the block's routed database after them. The derivative's and
+# the ECO's benches run beside the block's tests.
+CI_CONFIGS = tau tau_l4 tau_eco1
 
 ci:
-	@echo "ci: configurations $(CI_CONFIGS) built through routing"
+	@echo "ci: configurations $(CI_CONFIGS) built through routing, tau_eco1 as ECO 1 on tau"
 	$(MAKE) test
 	$(MAKE) CONFIG=tau_l4 bench
+	$(MAKE) CONFIG=tau_eco1 eco-source bench
 	for config in $(CI_CONFIGS); do $(MAKE) CONFIG=$$config ci-layout || exit 1; done
 
 ci-layout:
@@ -195,13 +205,11 @@ SIGNOFF_ARGS ?= -j 6
 signoff:
 ifeq ($(ECO_NAME),)
 	rm -rf $(BUILD_ROOT)/flow $(BUILD_ROOT)/eq
-	$(MAKE) flow
 else
 	rm -rf $(BASE_BUILD_ROOT)/flow $(BASE_BUILD_ROOT)/eq $(BUILD_ROOT)
 	$(MAKE) CONFIG=$(BASE_CONFIG) flow
-	$(MAKE) eco-source
-	$(MAKE) eco-layout
 endif
+	$(MAKE) flow
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) clock-check

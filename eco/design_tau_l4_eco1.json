@@ -84,7 +84,8 @@
       "+test=csr_reset",
       "+test=reset_phase",
       "+test=tlast",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=readback"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,33 +1,36 @@
 --- a/rtl/tau_control.sv
 +++ b/rtl/tau_control.sv
-@@ -53,6 +53,10 @@
+@@ -53,6 +53,11 @@
    logic         load_request;
    logic         load_model;
    logic         load_done;
 +  logic         readback_request;
 +  logic [5:0]   readback_address;
++  logic [2:0]   readback_slice;
 +  logic         readback_valid;
-+  logic [255:0] readback_data;
++  logic [31:0]  readback_data;
    logic [1:0]   busy;
  
    tau_csr_bridge u_bridge (
-@@ -96,6 +100,10 @@
+@@ -96,6 +101,11 @@
      .load_request     (load_request),
      .load_model       (load_model),
      .load_done        (load_done),
 +    .readback_request (readback_request),
 +    .readback_address (readback_address),
++    .readback_slice   (readback_slice),
 +    .readback_valid   (readback_valid),
 +    .readback_data    (readback_data),
      .busy             (busy),
      .model_ready      (model_ready),
      .hist_tlast_error (hist_tlast_error),
-@@ -118,6 +126,10 @@
+@@ -118,6 +128,11 @@
      .load_request     (load_request),
      .load_model       (load_model),
      .load_done        (load_done),
 +    .readback_request (readback_request),
 +    .readback_address (readback_address),
++    .readback_slice   (readback_slice),
 +    .readback_valid   (readback_valid),
 +    .readback_data    (readback_data),
      .params0          (params0),
@@ -46,18 +49,19 @@
    typedef struct packed {
 --- a/rtl/tau_regs.sv
 +++ b/rtl/tau_regs.sv
-@@ -24,6 +24,10 @@
+@@ -24,6 +24,11 @@
    output logic         load_request,
    output logic         load_model,
    input  logic         load_done,
 +  output logic         readback_request,
 +  output logic [5:0]   readback_address,
++  output logic [2:0]   readback_slice,
 +  input  logic         readback_valid,
-+  input  logic [255:0] readback_data,
++  input  logic [31:0]  readback_data,
    input  logic [1:0]   busy,
  
    output logic [1:0]   model_ready,
-@@ -38,6 +42,7 @@
+@@ -38,6 +43,7 @@
    // ==========================================================================
  
    logic       is_weight;
@@ -65,7 +69,7 @@
    logic       is_model_ctrl;
    logic       is_id;
    logic       is_status;
-@@ -45,13 +50,14 @@
+@@ -45,13 +51,14 @@
    logic [2:0] slice;
    logic       commit_model;
  
@@ -87,7 +91,7 @@
  
    // ==========================================================================
    // Request sequencing
-@@ -63,6 +69,7 @@
+@@ -63,6 +70,7 @@
    logic       commit_write;
    logic       commit_refused;
    logic       control_write;
@@ -95,7 +99,7 @@
    logic [1:0] load_refused;
    logic [1:0] load_todo_q;
    logic [1:0] ready_q;
-@@ -75,12 +82,16 @@
+@@ -75,12 +83,16 @@
    assign commit_write   = request_write & is_weight & (slice == 3'd7);
    assign commit_refused = ready_q[commit_model] | busy[commit_model];
    assign control_write  = request_write & is_model_ctrl;
@@ -114,23 +118,24 @@
        request_done = request_valid & ~(commit_write & ~commit_refused) & ~control_write;
      end else if (commit_write) begin
        request_done = request_valid & commit_done;
-@@ -105,6 +116,10 @@
+@@ -105,6 +117,11 @@
    assign load_request   = request_valid & started_q & control_write & (load_todo_q != 2'b00);
    assign load_model     = ~load_todo_q[0];
  
 +  // Weight memory read-back, from the first cycle of the request
 +  assign readback_request = request_valid & readback;
 +  assign readback_address = request_address[8:3];
++  assign readback_slice   = slice;
 +
    // ==========================================================================
    // Model ready bits
    // ==========================================================================
-@@ -178,10 +193,13 @@
+@@ -178,10 +195,13 @@
      request_rdata = '0;
      if (is_weight) begin
        request_rdata = staging[32*slice +: 32];
 +    end else if (is_weight_memory) begin
-+      request_rdata = readback_data[32*slice +: 32];
++      request_rdata = readback_data;
      end else if (is_model_ctrl) begin
        request_rdata[1:0] = ready_q;
      end else if (is_id) begin
@@ -142,41 +147,45 @@
        request_rdata[9:8] = busy;
 --- a/rtl/tau_weight_store.sv
 +++ b/rtl/tau_weight_store.sv
-@@ -21,6 +21,10 @@
+@@ -21,6 +21,11 @@
    input  logic                   load_request,
    input  logic                   load_model,
    output logic                   load_done,
 +  input  logic                   readback_request,
 +  input  logic [5:0]             readback_address,
++  input  logic [2:0]             readback_slice,
 +  output logic                   readback_valid,
-+  output logic [255:0]           readback_data,
++  output logic [31:0]            readback_data,
  
    output tau_pkg::model_params_t params0,
    output tau_pkg::model_params_t params1,
-@@ -89,6 +93,8 @@
+@@ -89,6 +94,9 @@
    logic [1:0] load_step_q;
    logic       load_read;
    logic       commit_write;
 +  logic       readback_read;
++  logic       readback_read_q;
 +  logic       readback_valid_q;
    logic       bias_capture;
    logic       layer2_capture;
  
-@@ -96,6 +102,22 @@
+@@ -96,6 +104,24 @@
    assign commit_write = commit_request & port_free;
    assign commit_done  = commit_write;
  
 +  // Read-back
-+  // The mark of valid read data is cleared by both resets, so a read cut by
-+  // a reset is made again after it rather than taking the data of an idle
-+  // cycle.
-+  assign readback_read = readback_request & port_free & ~readback_valid_q;
++  // The marks of the macro read and of the registered slice are cleared by
++  // both resets, so a read cut by a reset is made again after it rather than
++  // taking the data of an idle cycle.
++  assign readback_read = readback_request & port_free & ~readback_read_q & ~readback_valid_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst_core || rst_bridge) begin
++      readback_read_q  <= 1'b0;
 +      readback_valid_q <= 1'b0;
 +    end else begin
-+      readback_valid_q <= readback_read;
++      readback_read_q  <= readback_read;
++      readback_valid_q <= readback_read_q;
 +    end
 +  end
 +
@@ -185,7 +194,7 @@
    // Load steps: 0 reads word 16, 1 takes word 16 and reads word 17 when the
    // port is free, 2 waits to read word 17, 3 takes word 17.
    assign load_read = load_request & port_free & (load_step_q != 2'd3);
-@@ -143,13 +165,15 @@
+@@ -143,13 +169,15 @@
    logic [5:0]   memory_address;
    logic [255:0] read_data;
  
@@ -202,11 +211,17 @@
      end else begin
        memory_address = {load_model, (load_step_q == 2'd0) ? 5'(WORD_BIAS1) : 5'(WORD_LAYER2)};
      end
-@@ -164,6 +188,8 @@
+@@ -164,6 +192,14 @@
      .read_data  (read_data)
    );
  
-+  assign readback_data = read_data;
++  // The slice is registered beside the macro, because the macro's late read
++  // data leaves no time for the selection and the way to the register port
++  // in one cycle. It holds data only, so it has no reset and takes every
++  // cycle's read data.
++  always_ff @(posedge clk) begin
++    readback_data <= read_data[32*readback_slice +: 32];
++  end
 +
    // ==========================================================================
    // Weight broadcast

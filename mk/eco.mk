@@ -12,30 +12,32 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifneq ($(ECO_NAME),)
 
 ECO_SOURCE       = $(PROJECT_ROOT)/$(BUILD_ROOT)/src
-ECO_PATCHES      = $(wildcard $(PROJECT_ROOT)/eco/rtl.patch $(PROJECT_ROOT)/eco/tb.patch)
-ECO_STAMP        = $(ECO_SOURCE)/patches.sha256
 ECO_BASE_RESULTS = $(PROJECT_ROOT)/$(BASE_BUILD_ROOT)/flow/results/asap7/tau/$(FLOW_VARIANT)
 RELEASED_RTL     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 RELEASED_TB      = $(sort $(wildcard $(PROJECT_ROOT)/tb/*))
 RTL_FILES        = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_SOURCE)/rtl/%,$(RELEASED_RTL))
 RESET_SIM_ARGS   = -rtl $(ECO_SOURCE)/rtl
+PLACED_DEF       = $(FLOW_RESULTS)/6_final.def
+PLACED_CHAINS    = $(FLOW_RESULTS)/scan_chains.txt
 
 .PHONY: eco-source
 
-eco-source: $(ECO_STAMP)
+eco-source: $(ECO_SOURCE)/rtl.sha256 $(ECO_SOURCE)/tb.sha256
 
-# The copy is made beside the old one and only files whose content changed
-# are replaced, so that synthesis reruns only after a real change.
-$(ECO_STAMP): $(RELEASED_RTL) $(RELEASED_TB) $(ECO_PATCHES)
-	rm -rf $(ECO_SOURCE).new
-	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
-	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SOURCE).new/
-	cd $(ECO_SOURCE).new && for patch_file in $(ECO_PATCHES); do \
-	    patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch_file || exit 1; done
-	rsync -rc --delete --exclude patches.sha256 $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	rm -rf $(ECO_SOURCE).new
-	cd $(PROJECT_ROOT) && sha256sum $(ECO_PATCHES:$(PROJECT_ROOT)/%=%) > $@
+# Each folder is patched beside the old copy, and only files whose content
+# changed are replaced, so that synthesis reruns only after a real change.
+$(ECO_SOURCE)/%.sha256: $(PROJECT_ROOT)/eco/%.patch
+	rm -rf $(ECO_SOURCE)/$*.new
+	mkdir -p $(ECO_SOURCE)/$*.new $(ECO_SOURCE)/$*
+	cp -r $(PROJECT_ROOT)/$* $(ECO_SOURCE)/$*.new/
+	cd $(ECO_SOURCE)/$*.new && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < $<
+	rsync -rc --delete $(ECO_SOURCE)/$*.new/$*/ $(ECO_SOURCE)/$*/
+	rm -rf $(ECO_SOURCE)/$*.new
+	cd $(PROJECT_ROOT) && sha256sum eco/$*.patch $(patsubst $(PROJECT_ROOT)/%,%,$(wildcard $(PROJECT_ROOT)/$*/*)) > $@
 
-$(RTL_FILES): $(ECO_STAMP) ;
+$(ECO_SOURCE)/rtl.sha256: $(RELEASED_RTL)
+$(ECO_SOURCE)/tb.sha256: $(RELEASED_TB)
+
+$(RTL_FILES): $(ECO_SOURCE)/rtl.sha256 ;
 
 endif

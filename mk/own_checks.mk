@@ -10,6 +10,11 @@ OWN_WORK          = $(BUILD_ROOT)/own
 OWN_OPENROAD      = openroad -exit -no_init -threads 4
 FINAL_DEF        ?= $(FLOW_RESULTS)/6_final.def
 PRE_RECOVERY_DEF ?= $(FLOW_RESULTS)/5_3_fillcell.def
+
+# The placed design and its chains. An ECO has no placement stage of its
+# own, so its final layout stands for both.
+PLACED_DEF       ?= $(FLOW_RESULTS)/3_place.def
+PLACED_CHAINS    ?= $(FLOW_RESULTS)/scan_chains_placed.txt
 SYNTH_NETLIST    ?= $(SYNTHESIS_NETLIST)
 
 .PHONY: own-checks own-negative reset-sim vt-mix leakage-before utilization utilization-final \
@@ -60,7 +65,7 @@ vt-mix-negative:
 # reported.
 utilization:
 	mkdir -p $(OWN_WORK)/util
-	UTIL_DEF=$(FLOW_RESULTS)/3_place.def UTIL_NETLIST=$(SYNTH_NETLIST) $(OWN_OPENROAD) scripts/utilization.tcl \
+	UTIL_DEF=$(PLACED_DEF) UTIL_NETLIST=$(SYNTH_NETLIST) $(OWN_OPENROAD) scripts/utilization.tcl \
 	    > $(OWN_WORK)/util/place.log 2>&1; \
 	    status=$$?; sed -n '/^utilization: design/,$$p' $(OWN_WORK)/util/place.log | grep -v '^\['; exit $$status
 

@@ -35,14 +35,13 @@ command = "make CONFIG=tau_l4_eco1 clock-check"
 says    = "FAIL  clk port registers at slow"
 needs   = ["build/tau_l4_eco1/flow/results/asap7/tau/l4/6_final.odb", "build/tau_l4_eco1/flow/results/asap7/tau/l4/6_final.spef"]
 
-# Layout, a result pin moved to the west edge of the placed design
+# Layout, a result pin moved to the west edge of the final layout
 [[fault]]
 name    = "result_pin_west"
-build   = "python3 tests/faults/damage_def.py pin-west build/tau_l4_eco1/flow/results/asap7/tau/l4/3_place.def res_tvalid"
+build   = "python3 tests/faults/damage_def.py pin-west build/tau_l4_eco1/flow/results/asap7/tau/l4/6_final.def res_tvalid"
 command = "make CONFIG=tau_l4_eco1 layout-check"
 says    = "res_tvalid on W, wanted E"
-needs   = ["build/tau_l4_eco1/flow/results/asap7/tau/l4/3_place.def", "build/tau_l4_eco1/flow/results/asap7/tau/l4/scan_chains.txt",
-           "build/tau_l4_eco1/flow/results/asap7/tau/l4/scan_chains_placed.txt"]
+needs   = ["build/tau_l4_eco1/flow/results/asap7/tau/l4/6_final.def", "build/tau_l4_eco1/flow/results/asap7/tau/l4/scan_chains.txt"]
 
 # Vt mix, every second logic cell of the final layout in SLVT
 [[fault]]
