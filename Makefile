@@ -53,7 +53,7 @@ endif
 # ----------------------------------------------------------------------------
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/$(CONFIG)_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(CONFIG)_early
 
 layout-check:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
@@ -64,7 +64,7 @@ routed-check:
 	ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit -no_init scripts/check_routed.tcl
 
 flow-gate:
-	python3 scripts/flow_gate.py $(FLOW_LOGS) --pending signoff/pending
+	python3 scripts/flow_gate.py $(FLOW_LOGS) --pending signoff/pending $(FLOW_GATE_ARGS)
 
 # Cells, area, box and side of each lane in a placed database. A share
 # below LANE_SPREAD_MIN_SHARE (percent), where set, fails.

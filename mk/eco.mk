@@ -19,6 +19,7 @@ RTL_FILES        = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_SOURCE)/rtl/%,$(RELEAS
 RESET_SIM_ARGS   = -rtl $(ECO_SOURCE)/rtl
 PLACED_DEF       = $(FLOW_RESULTS)/6_final.def
 PLACED_CHAINS    = $(FLOW_RESULTS)/scan_chains.txt
+FLOW_GATE_ARGS   = --stage eco
 
 .PHONY: eco-source
 

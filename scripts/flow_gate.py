@@ -7,6 +7,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 
@@ -32,7 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path)
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
-    parser.add_argument("--stage", choices=["place", "route"], default="route")
+    parser.add_argument("--stage", choices=["place", "route", "eco"], default="route")
     args = parser.parse_args()
 
     try:
@@ -56,6 +57,8 @@ def main():
               "3_3_place_gp", "3_4_place_resized", "3_5_place_dp"]
     if args.stage == "route":
         stages += ["5_1_grt", "5_2_route", "6_report"]
+    elif args.stage == "eco":
+        stages = ["6_report"]
     for stage in stages:
         metrics = read_metrics(args.logs, stage)
         errors = [value for key, value in metrics.items() if key.endswith("flow__errors__count")]
@@ -64,18 +67,28 @@ def main():
         judge("flow_errors", sum(errors) == 0, f"{stage}: {int(sum(errors))} errors")
 
     # Slack at the last stage
-    if args.stage == "route":
+    if args.stage in ("route", "eco"):
         final = read_metrics(args.logs, "6_report")
         setup = final["finish__timing__setup__ws"]
         hold = final["finish__timing__hold__ws"]
         judge("flow_setup_slack", setup >= 0, f"setup slack after routing {setup:.1f} ps")
         judge("flow_hold_slack", hold >= 0, f"hold slack after routing {hold:.1f} ps")
 
-        # Router violations
+    # Router violations
+    if args.stage == "route":
         route = read_metrics(args.logs, "5_2_route")
         drc = route["detailedroute__route__drc_errors"]
         judge("flow_router_drc", drc == 0, f"router violations {int(drc)}")
-    else:
+    elif args.stage == "eco":
+        path = args.logs / "eco_layout.log"
+        if not path.exists():
+            raise FileNotFoundError(f"{path} is missing")
+        found = re.findall(r"^eco: router check: (\d+) DRC violations, (\d+) wiring faults", path.read_text(), re.M)
+        if len(found) != 1:
+            raise ValueError(f"{path}: {len(found)} router check lines, expected 1")
+        drc, faults = (int(value) for value in found[0])
+        judge("flow_router_drc", drc == 0 and faults == 0, f"router violations {drc}, wiring faults {faults}")
+    if args.stage == "place":
         placed = read_metrics(args.logs, "3_5_place_dp")
         setup = placed["detailedplace__timing__setup__ws"]
         judge("flow_setup_slack", setup >= 0, f"setup slack after placement {setup:.1f} ps")
