@@ -16,7 +16,7 @@ ECO_BASE_RESULTS = $(PROJECT_ROOT)/$(BASE_BUILD_ROOT)/flow/results/asap7/tau/$(F
 RELEASED_RTL     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 RELEASED_TB      = $(sort $(wildcard $(PROJECT_ROOT)/tb/*))
 RTL_FILES        = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_SOURCE)/rtl/%,$(RELEASED_RTL))
-RESET_SIM_ARGS   = -rtl $(ECO_SOURCE)/rtl
+RESET_SIM_ARGS   = -rtl $(ECO_SOURCE)/rtl -plusargs +id_revision=1
 PLACED_DEF       = $(FLOW_RESULTS)/6_final.def
 PLACED_CHAINS    = $(FLOW_RESULTS)/scan_chains.txt
 FLOW_GATE_ARGS   = --stage eco

@@ -32,8 +32,11 @@ export ECO_PLACE_PADDING ?= 0 1 2
 
 # Ends of the patch's paths that repair leaves under 2 ps of setup slack
 # take faster Vt on their worst path, base cells included, as the 1.6 GHz
-# grade's recovery stage does; empty turns this off.
+# grade's recovery stage does; empty turns this off. Clock gates at the end
+# of such a path keep their Vt unless ECO_VT_CLOCK_GATES is 1, which changes
+# the frozen tree.
 export ECO_VT_SETUP_TARGET ?= 2
+export ECO_VT_CLOCK_GATES  ?= 0
 
 .PHONY: eco-layout eco-target eco-patch eco-vt-mix eco-final eco-compare eco-check-negative
 

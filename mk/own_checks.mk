@@ -29,11 +29,11 @@ own-negative: reset-sim-negative vt-mix-negative utilization-negative
 # ----------------------------------------------------------------------------
 
 reset-sim:
-	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset $(RESET_SIM_ARGS)
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset $(RESET_SIM_ARGS) -defines "$(RTL_DEFINES)"
 
 # A stream ready flop without reset, in a copy of the RTL
 reset-sim-negative:
-	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset_fault -fault $(RESET_SIM_ARGS)
+	tclsh tests/reset/reset_sim.tcl -work $(OWN_WORK)/reset_fault -fault $(RESET_SIM_ARGS) -defines "$(RTL_DEFINES)"
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage at TT

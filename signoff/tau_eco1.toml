@@ -61,6 +61,35 @@ needs   = ["build/tau_eco1/flow/results/asap7/tau/base/6_final.def"]
 [frozen]
 start  = "build/flow/results/asap7/tau/base/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# The logic cells that the netlist update removed and the ECO's new flops.
+# The list between the markers is written by eco/scripts/frozen_except.py
+# from the ECO's comparison with the base (build/tau_eco1, run 45 to 47).
+# begin except
+except = [
+    "_108490_", "_108530_", "_108545_", "_108546_",
+    "_108561_", "_108562_", "_108563_", "_108564_",
+    "_108565_", "_108566_", "_108567_", "_108568_",
+    "_108569_", "_108570_", "_108571_", "_108572_",
+    "_108573_", "_108574_", "_108575_", "_108576_",
+    "_108577_", "_108578_", "_108579_", "_108580_",
+    "_108581_", "_108582_", "_108583_", "_108584_",
+    "_120185_", "_120198_", "_120202_", "_120267_",
+    "_120501_", "_120893_", "_120896_", "_120898_",
+    "_120910_", "_120911_", "_120941_", "_121267_",
+    "_121268_", "_121269_", "_121270_", "_121271_",
+    "_121272_", "_121273_", "_121274_", "_121275_",
+    "_121276_", "_121277_", "_121278_", "_121279_",
+    "_121280_", "_121281_", "_121282_", "_121283_",
+    "_121284_", "_121285_", "_121286_", "_121287_",
+    "_121288_", "_121289_", "_121290_", "_121291_",
+    "_121292_", "_121293_", "_121294_", "_121295_",
+    "_121296_", "_121297_", "_121614_", "_121615_",
+    "_121668_", "_121669_", "_122861_", "_123629_",
+    "hold7811", "hold7812", "hold7813", "hold7866",
+    "u_control.u_weight_store.readback_*",
+]
+# end except
+reason = "ECO 1 replaces the gates of the changed cones and adds the read-back flops, which join the clock tree's leaves"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO

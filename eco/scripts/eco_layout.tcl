@@ -111,10 +111,11 @@ proc worst_pin_slack {pins property} {
 # of the worst path goes one Vt faster, base cells included, and a swap
 # stays if its end gains and hold through the cell and its drivers is met or
 # no worse. A swap keeps every wire and place, so it is the one change that
-# the patch's paths may make to the base's cells. Clock gates keep their Vt,
-# unlike in the release's repair, because the tree is frozen and a faster
-# gate of the held read data brings its registers' clock earlier, against
-# the read-back's own paths. Returns the cells.
+# the patch's paths may make to the base's cells. Clock gates keep their Vt
+# unless ECO_VT_CLOCK_GATES is 1, unlike in the release's repair, because the
+# tree is frozen and a faster gate of the held read data brings its
+# registers' clock earlier, against the read-back's own paths. Returns the
+# cells.
 proc repair_setup_by_vt {} {
     if {![info exists ::env(ECO_VT_SETUP_TARGET)] || $::env(ECO_VT_SETUP_TARGET) eq ""} {
         return {}
@@ -138,10 +139,13 @@ proc repair_setup_by_vt {} {
                 set previous $time
             }
             set end_pin [get_property [get_property $path endpoint] full_name]
+            if {$::env(ECO_VT_CLOCK_GATES) && [regexp {^(.*)/ENA$} $end_pin -> gate_name]} {
+                lappend stages [list $gate_name 1e6]
+            }
             foreach stage [lsort -real -decreasing -index 1 $stages] {
                 set inst [$block findInst [lindex $stage 0]]
                 if {$inst eq "NULL" || [dict exists $refused [$inst getName]]} continue
-                if {[string match ICG* [[$inst getMaster] getName]]} continue
+                if {!$::env(ECO_VT_CLOCK_GATES) && [string match ICG* [[$inst getMaster] getName]]} continue
                 if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
                 set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_[dict get $faster_vt $vt]]
                 if {$twin eq "NULL"} continue
@@ -409,6 +413,12 @@ foreach chain $base_chains {
     }
 }
 
+set chain_length [dict create]
+foreach chain $base_chains {
+    lassign $chain line names
+    dict set chain_length [lindex $line 1] [llength $names]
+}
+
 set new_flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst] && ![dict exists $start_cells [$inst getName]]} {
@@ -459,11 +469,12 @@ foreach flop $new_flops {
         $name [$leaf getName] [join $source " "] [expr {$leaf_distance / double($dbu)}] \
         [expr {$given eq "NULL" ? "none" : [$given getName]}]]
 
-    # The flop follows the nearest chain flop of its leaf, so that its hop in
-    # stays on one leaf and its hop out is the one that flop had. A
-    # synchronizer's first stage keeps its second stage behind it, and a
-    # chain's first flop, which the reorder after the tree leaves in place,
-    # is passed over.
+    # The flop follows a chain flop of its leaf, so that its hop in stays on
+    # one leaf and its hop out is the one that flop had. Of the leaf's chain
+    # flops it takes one of the shortest chain, and of those the nearest,
+    # so that the chains stay within their balance. A synchronizer's first
+    # stage keeps its second stage behind it, and a chain's first flop,
+    # which the reorder after the tree leaves in place, is passed over.
     set previous ""
     foreach iterm [$leaf getITerms] {
         set inst [$iterm getInst]
@@ -472,9 +483,12 @@ foreach flop $new_flops {
         if {[lindex [dict get $chain_place [$inst getName]] 1] == 0} continue
         lassign [inst_centre $inst] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$previous eq "" || $distance < $previous_distance} {
+        set length [dict get $chain_length [lindex [dict get $chain_place [$inst getName]] 0]]
+        if {$previous eq "" || $length < $previous_length
+            || ($length == $previous_length && $distance < $previous_distance)} {
             set previous $inst
             set previous_distance $distance
+            set previous_length $length
         }
     }
     if {$previous eq ""} {
@@ -518,6 +532,7 @@ foreach flop $new_flops {
     $scan_input connect $previous_net
 
     # The new flop now stands between the previous flop and its successor.
+    dict incr chain_length $chain
     dict set chain_place $name [list $chain $position $next $scan_out]
     dict set chain_place [$previous getName] [list $chain $position $name $scan_out]
     note "$name follows [$previous getName] in chain $chain"

@@ -8,8 +8,8 @@
 # Arguments
 # ----------------------------------------------------------------------------
 
-set options [dict create -work build/own/reset -seeds 4 -fault 0 -rtl ""]
-set usage "usage: reset_sim.tcl \[-work DIR\] \[-seeds N\] \[-rtl DIR\] \[-fault\]"
+set options [dict create -work build/own/reset -seeds 4 -fault 0 -rtl "" -plusargs "" -defines ""]
+set usage "usage: reset_sim.tcl \[-work DIR\] \[-seeds N\] \[-rtl DIR\] \[-plusargs ARGS\] \[-defines NAME=VALUE...\] \[-fault\]"
 for { set i 0 } { $i < [llength $argv] } { incr i } {
   set key [lindex $argv $i]
   if { $key == "-fault" } {
@@ -119,7 +119,12 @@ if { [dict get $options -fault] } {
   set design [rtl_sources $copy]
   puts "reset_sim: ready_q of tau_stream_in has no reset in $copy"
 }
-write_list $work/sources.f [concat $design $macros $bench]
+# -defines reach the RTL as +define+ lines, such as a derivative's lane count
+set define_lines {}
+foreach define [dict get $options -defines] {
+  lappend define_lines "+define+$define"
+}
+write_list $work/sources.f [concat $define_lines $design $macros $bench]
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -144,6 +149,7 @@ set failed {}
 set started [clock milliseconds]
 foreach run $runs {
   lassign $run name extra
+  set extra [concat $extra [dict get $options -plusargs]]
   lassign [simulate $name $work/sources.f $extra] status text
   if { $status == "broken" } {
     lappend failed "$name (no verdict)"

@@ -85,6 +85,7 @@ module reset_tb;
   // ==========================================================================
 
   int errors = 0;
+  int id_revision;
   int core_edges = 0;
   int csr_edges = 0;
   int core_release_edge = -1;
@@ -226,10 +227,16 @@ module reset_tb;
     csr_release_edge = csr_edges + 1;
 
     // Access in the first clk_csr cycle after the reset. The lane count is
-    // not known to a netlist run, so only its range is checked.
+    // not known to a netlist run, so only its range is checked. The revision
+    // field is 0 unless +id_revision gives it.
+    if (!$value$plusargs("id_revision=%d", id_revision)) begin
+      id_revision = 0;
+    end
     csr_read(ADDR_ID, CSR_FIRST_BOUND, identification);
-    if ($isunknown(identification) || identification < 2 || identification > 5) begin
-      fail($sformatf("ID reads %h after reset, expected a lane count of 2 to 5", identification));
+    if ($isunknown(identification) || identification[7:0] < 2 || identification[7:0] > 5
+        || identification[15:8] != 8'(id_revision) || identification[31:16] != 16'd0) begin
+      fail($sformatf("ID reads %h after reset, expected a lane count of 2 to 5 and revision %0d",
+                     identification, id_revision));
     end
 
     while (core_edges < core_release_edge + SETTLE_EDGES) @(negedge clk);
