@@ -17,10 +17,12 @@ proc eco_update_netlist {netlist} {
 # The repair of the patch runs at high effort or above, which buffers and
 # sizes along the read-back's select paths where normal effort took every
 # step back, and prices area low, since the patch is a few hundred cells in
-# a full block.
+# a full block. Cones are rebuilt from their own leaves only, the router's
+# setting below high effort: with logic written anew from nearby nets, the
+# equivalence check of the routed netlist found no answer within its budget.
 proc eco_repair_begin {effort} {
     set_effort $effort
-    set_opt_config -area_per_period 30
+    set_opt_config -area_per_period 30 -keep_cones 1
 }
 
 proc eco_repair_end {} {
