@@ -16,7 +16,7 @@ Findings
 The plan was worked through with concrete cases for ordinary operation, for limits, errors and
 mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
 S1 to S3 from the review of the corrected plan, T1 to T4 from the review of the final layout of
-commit 2398b8e and its records, T5 and T6 from the review of release 1.0, G1 to G5 from the review of the plan of the 1.6 GHz grade, and D1 to D3 from the review of the plan of the four-lane derivative. Each finding below gives the failing case, its
+commit 2398b8e and its records, T5 and T6 from the review of release 1.0, G1 to G5 from the review of the plan of the 1.6 GHz grade, D1 to D3 from the review of the plan of the four-lane derivative, and E1 to E5 from the review of the plan of ECO 1. Each finding below gives the failing case, its
 severity, the fix now in the specification, the run that covers it and its state. The runs named
 +test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
 of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
@@ -329,6 +329,59 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Synthesized and placed cells of every derivative run against 86,788 and 95,064 in its
        run records (records of runs 33 to 36 and 37 to 39).
      - closed
+   * - E1
+     - A read of 0x0810 after a load, with only the fan-in cones of registers and outputs copied
+       into the routed database. The gates that drive the weight macro's enable and address and
+       the enable of the held read data's clock gate keep their release 1.3 logic, so the macro is
+       never read, csr_rdata returns the last layer 1 word, and equivalence fails at the macro
+       pins and the held read data.
+     - high
+     - The patch brings the routed database to the patched netlist at every register, clock gate
+       enable, macro input pin and output port.
+     - Equivalence of each ECO's routed netlist with the patched RTL, the sign-off equivalence
+       with the patched synthesis, and the read-back runs of the patched bench on the routed
+       netlist in the sign-off gate simulation.
+     - E1_STATE
+   * - E2
+     - The frozen check's start was the base's routed database in the router's own format, which
+       the sign-off tools cannot read, so every ECO configuration fails.
+     - medium
+     - The start is the base's final DEF.
+     - The frozen check of each ECO configuration, with the cells added, removed, resized and
+       moved and the nets rerouted in its run record.
+     - E2_STATE
+   * - E3
+     - The patch was built by a copy of the fan-in cones by script, while the router has its own
+       netlist update for a routed design.
+     - medium
+     - The router's netlist update brings the database to the patched netlist, from a hook in
+       tools/. A copy by script stands in only where the update was seen to fail.
+     - The ECO's run record, with the step that made the patch, its log lines and the frozen
+       check's figures.
+     - E3_STATE
+   * - E4
+     - A core reset that enters at the edge after the read-back's macro read drops the one cycle
+       of valid data while the request stays pending, so after the reset the request completes
+       with an idle cycle's data. A mark reset only by the core reset survives a csr reset the
+       same way.
+     - medium
+     - The valid mark is a registered one-cycle pulse of the macro read, cleared by both resets.
+       A read-back cut by a core reset reads the macro again after it, and one cut by a csr reset
+       is dropped.
+     - Runs of the patched bench with a core reset and with a csr reset at each cycle of a
+       read-back, and a read-back in the first cycle after each reset, checked against the
+       stored word.
+     - E4_STATE
+   * - E5
+     - New flops put into the nearest chain by distance make a shift hop from an earlier clock
+       leaf to a later one, in the tightest hold class, and the scan shift simulation reads the
+       base's chain file and fails on the longer chains.
+     - low
+     - Each new flop goes where its leaf arrival falls in its chain's latest-to-earliest order,
+       and the chain file is written again from the ECO's database.
+     - Scan shift simulation through every chain of each ECO configuration, and hold at FF in
+       shift mode.
+     - E5_STATE
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths.

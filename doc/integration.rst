@@ -844,3 +844,23 @@ on VDD and 1.30% on VSS, fed at the M9 supply pins, and the workload run takes 1
 96,346 cells, with 42.8 uW of cell leakage at TT (69.1 uW before recovery). Scan has the 16 chains
 of ``tau``, 1,557 or 1,558 flops in each of chains 0 to 14 and 91 in chain 15, so a shift takes
 1,590 cycles.
+
+ECO 1
+=====
+
+ECO 1 (release 1.4) adds WEIGHT_MEM at word addresses 0x0800 to 0x09FF and revision 1 in bits
+[15:8] of ID (tau interface, sections WEIGHT_MEM and ID). It is made on the routed layouts of
+release 1.3 of all three configurations, as ``tau_eco1``, ``tau_1600_eco1`` and ``tau_l4_eco1``,
+and keeps their outline, pins and pin order. No port is added or removed, and the views keep the
+cell names of their base (tau, and tau_l4 for the derivative), so a chip that holds release 1.3
+takes release 1.4 in its place. The register port's timing arcs keep their form: csr_rdata still
+leaves the csr_rdata register on clk_csr, and only the clk-side paths behind the held read data
+changed.
+
+A chip library tells the two releases apart by the build's record and the views' dates, and
+software reads ID: revision 0 is release 1.3 and revision 1 is ECO 1. In release 1.3 the WEIGHT_MEM
+addresses read 0.
+
+The abstract (LEF) of each ECO configuration is to be compared with its base's release 1.3
+abstract by ``make lef-compare``. That comparison, the views and their read-back were not run for
+the ECO configurations in the runs of record "Runs 45 to 50: ECO 1".

@@ -333,6 +333,8 @@ A MODEL_CTRL write takes one more core cycle than a plain access, for its checks
      - 6
    * - MODEL_CTRL write that loads one model
      - 6 to 7 (at most 8 by analysis)
+   * - Read of WEIGHT_MEM (ECO 1)
+     - 5 to 7 (two or three clk cycles more than a plain read)
 
 Register map
 ------------
@@ -359,7 +361,7 @@ writes to them are ignored.
    * - 0x0201
      - ID
      - R
-     - Number of lanes
+     - Number of lanes and revision
    * - 0x0202
      - STATUS
      - R
@@ -368,8 +370,14 @@ writes to them are ignored.
      - ERROR_CLEAR
      - W
      - Clears sticky errors
+   * - 0x0800 to 0x09FF
+     - WEIGHT_MEM
+     - R
+     - Weight memory words (ECO 1)
 
-A write to a read-only register is ignored, and ERROR_CLEAR reads 0.
+A write to a read-only register is ignored, and ERROR_CLEAR reads 0. WEIGHT_MEM and the revision
+field of ID are added by ECO 1 (release 1.4). In release 1.3, WEIGHT_MEM addresses lie outside the
+map, so they read 0, and ID reads 0 in bits [15:8].
 
 WEIGHT
 ------
@@ -430,10 +438,24 @@ Each bit of a write acts on its own model:
 
 When one write loads both models, model 0 is loaded first, and the acknowledge follows both loads.
 
+WEIGHT_MEM
+----------
+
+WEIGHT_MEM gives read access to the weight memory, with the address fields of WEIGHT: model in
+bit 8, word in bits 7:3 and slice k in bits 2:0. A read returns bits [32k+31:32k] of weight memory
+word 32 * model + word. A write is ignored and acknowledged as usual.
+
+The read uses the weight memory in a free cycle, as a commit does. The selected slice is registered
+in the next cycle and taken into the held read data of the port in the cycle after. A model may be ready or busy during the read, and no item, result or
+cycle count of any user changes. A word that was never written since power-up reads an undefined
+value, since the weight memory has no reset. Software can check a model word by word after writing
+it and before setting its ready bit, and after a csr reset, which keeps the memory.
+
 ID
 --
 
-ID returns ``LANES`` in bits [7:0], and 0 in bits [31:8].
+ID returns ``LANES`` in bits [7:0], the revision in bits [15:8], and 0 in bits [31:16]. The
+revision is 1 from ECO 1 on (release 1.4), and 0 in release 1.3.
 
 STATUS
 ------
@@ -627,6 +649,28 @@ The outcome of every case in which requests can meet on one address or resource 
      - The layer 1 reads use the weight memory every second cycle and have priority. A commit or a
        model load uses the next free cycle, at most one cycle later. A commit is accepted only when
        its model is neither ready nor busy, so no item in flight reads the model being written.
+   * - Weight memory read-back and layer 1 reads
+     - The layer 1 reads keep their cycles and priority. The read-back uses the next free cycle, at
+       most one cycle later, and changes no item, result or cycle count of a user.
+   * - Read-back after a commit to the same word
+     - Returns the committed word.
+   * - Read-back after a dropped commit
+     - Returns the word as it was before the commit.
+   * - Read-back of a ready or busy model
+     - Allowed. It returns the stored word and changes no user.
+   * - Read-back during a model load
+     - Both are register requests, and the port serves one at a time, so the read-back runs before
+       or after the load in the requester's order.
+   * - Read-back of a word never written since power-up
+     - Undefined value, since the weight memory has no reset.
+   * - Core reset during a read-back
+     - The request waits until the reset ends, then reads the weight memory again and returns that
+       word. Data of a read made before the reset is never returned.
+   * - Csr reset during a read-back
+     - Dropped, as every register request (see the csr reset case below). A read-back mark left in
+       the clk half is cleared.
+   * - Read-back in the first cycle after a reset
+     - Served once and normally, after either reset.
    * - Staging register shared by both models
      - One staging register serves every model and word. A write of slice 0 to 6 changes only that
        slice, whatever its model and word bits. The model and word of the slice 7 write choose the

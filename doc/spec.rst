@@ -152,6 +152,89 @@ carry over unchanged. Chains 0 to 14 hold 1,557 or 1,558 flops each and chain 15
 flops, so a shift takes 1,590 cycles. The derivative's sign-off figures beside those of ``tau`` are
 tabled in the run record "Runs 40 to 44: release 1.3", section Derivative against tau.
 
+ECO 1
+-----
+
+ECO 1 (release 1.4) adds a read-only view of the weight memory to the register port, WEIGHT_MEM at
+word addresses 0x0800 to 0x09FF, and revision 1 in bits [15:8] of ID. Software can then check a
+loaded model word by word before it sets the ready bit, and after a csr reset, which keeps the
+memory. The change is made as an ECO on the routed databases of release 1.3 of all three
+configurations, which become ``tau_eco1``, ``tau_1600_eco1`` and ``tau_l4_eco1``.
+
+A read of WEIGHT_MEM is a register request like any other. The register block decodes it in the
+request's first cycle and asks the weight store for word {model, word}. The weight store reads the
+macro in the next cycle without a layer 1 read, as for a commit, so the layer 1 reads keep every
+second cycle and their priority and the read-back waits at most one cycle. The macro read is
+marked by a flop, and in the next cycle slice k of the macro's read data is registered beside the
+macro and a second mark is set. Both marks clear in either reset. The request ends in the cycle of
+the second mark, when the registered slice goes into the held read data of the bridge's clk half,
+and it crosses to clk_csr as every read does. The slice is registered because the macro's read
+data arrives late in the cycle (at SS), and the selection and the way to the register port after
+it missed setup by 10 ps at 1.47 GHz and by 140 ps at 1.6 GHz in one cycle. A core reset in the middle of a
+read-back holds the request, and the macro is read again after the reset. A csr reset drops it.
+The write side of WEIGHT_MEM does nothing and is acknowledged.
+
+rtl/, tb/, the flow and the sign-off configurations of release 1.3 are left as they are, so make
+rebuilds the released databases. eco/ holds the RTL patch, the testbench patch, the design
+descriptions of the patched copies and the ECO's layout scripts. For an ECO configuration, make
+copies rtl/ and tb/ into the configuration's build folder and applies the patches there, then
+
+#. synthesizes the patched RTL with the release's settings,
+#. brings a copy of the base's routed database to that netlist at every register, clock gate
+   enable, macro input pin and output port with the router's netlist update,
+#. swaps each new flop for a scan flop and puts it into a clk chain at the place that its clock
+   leaf's arrival gives in that chain's latest-to-earliest order, and writes the chain file again,
+#. places the new cells with every start cell locked, repairs setup and hold on the patch,
+   routes only the nets whose pins changed, gives the new cells the Vt that their slack allows
+   and adds fill, and
+#. writes the final database, DEF, GDS, netlist, SPEF and reports as the flow's final stage does.
+
+The patch's figures in each configuration are listed below, from the ECO's comparison of its
+final DEF with the base's (runs 49, 47 and 50, record "Runs 45 to 50: ECO 1"). Added and removed
+cells count logic cells, and fill is counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tau_eco1``
+     - ``tau_1600_eco1``
+     - ``tau_l4_eco1``
+   * - Logic cells added, of them flops
+     - 708, 34
+     - 767, 34
+     - 687, 34
+   * - Logic cells removed
+     - 80
+     - 131
+     - 100
+   * - Base cells resized (Vt), moved
+     - 40, 0
+     - 41, 0
+     - 1, 0
+   * - Fill cells added, removed
+     - 468, 734
+     - 496, 779
+     - 424, 618
+   * - Nets of the base with other pins, rerouted
+     - 590, 1,199
+     - 654, 1,204
+     - 607, 1,019
+   * - Patch cells in the bridge, register block, weight store
+     - 398, 33, 292
+     - 396, 99, 297
+     - 365, 41, 293
+   * - Longest chain (shift cycles), release 1.3
+     - 1,242, 1,235
+     - 1,245, 1,235
+     - 1,567, 1,558
+
+The 34 flops are the registered slice and the two marks. Each joins a clk chain behind a chain
+flop of its own clock leaf, of the shortest such chain, so that its arrival keeps the chain's
+latest-to-earliest order. The router's detailed route also rerouted nets of the base whose pins
+did not change (609, 551 and 413), next to the patch's new wires.
+
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the
 memories and the physical plan.
@@ -1173,6 +1256,32 @@ Verification
   release 1.1's layout. ``make setup-terms`` measured 293.8 ps and +23.4 ps, and the source of the
   plan's figures was not found. The Vt estimate of ``make vt-budget`` swaps in memory and was not
   timed for hold, slew or leakage.
+
+ECO 1
+-----
+
+- ``tau_1600_eco1`` misses setup at SS (record "Runs 45 to 50: ECO 1"). Its worst paths run from
+  the captured request address through the read-back decode into the weight macro's address and
+  enable pins, the held read data and a layer 2 clock gate's enable. Registering the read-back
+  request before the macro read would take the decode out of those paths, at one more cycle of
+  latency. Not tried.
+- The equivalence check of ``tau_eco1``'s routed netlist with the patched RTL ended without an
+  answer in runs 46 and 49, while those of the other two ECO configurations were proved. The
+  cause was not found.
+- The ECO's detailed route also rerouted 413 to 609 nets of the base whose pins did not change.
+- The ECO's Vt steps move some base cells one Vt faster (1 to 41 cells), so the cell leakage
+  after the ECO is above that before its Vt steps.
+- Of the release 1.3 survivors, the frame-cycle comparison's stuck bit cannot change its result,
+  since 10 is even and clearing bit 0 never changes ``next_cycle >= 10`` (shown by a satisfiability
+  proof over all 32 values). Lane 0's sum-stage flag set out of reset is reloaded before the
+  accumulate stage reads it, so by reasoning it changes no output. Both mutants, applied to a
+  single lane, passed all twelve bench runs at three and four lanes. Neither gets a test.
+- The mutant draw of the patched bench picked no mutant in the read-back logic. Planted faults
+  in a copy (a mark kept through either reset, a read-back ahead of the layer 1 reads, a wrong
+  decode) each failed the bench. The reset terms of the two marks are redundant, since the read
+  is already held off in either reset, so a mutant that drops them would survive.
+- The csr reset sweep of the readback run moves the reset's entry into the clk half one core cycle
+  at a time, but not its phase against clk_csr.
 
 Estimates and coverage of the sign-off run
 ------------------------------------------

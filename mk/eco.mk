@@ -42,3 +42,12 @@ $(ECO_SOURCE)/tb.sha256: $(RELEASED_TB)
 $(RTL_FILES): $(ECO_SOURCE)/rtl.sha256 ;
 
 endif
+
+# Picture of the ECO's final layout with the patch's cells highlighted
+ifneq ($(ECO_NAME),)
+.PHONY: eco-picture
+eco-picture:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_BASE_DEF=$(ECO_BASE_RESULTS)/6_final.def \
+	    LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(CONFIG)_layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads 4 $(PROJECT_ROOT)/eco/scripts/eco_image.tcl
+endif

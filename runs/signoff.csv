@@ -29,6 +29,21 @@ tau_1600,setup_slack_ns,0.006286
 tau_1600,synth_cells,69585
 tau_1600,timed_endpoints,78646
 tau_1600,wire_length_um,566534
+tau_1600_eco1,bench_cycles,179721
+tau_1600_eco1,bench_throughput_pct,99.91
+tau_1600_eco1,cell_area_um2,12954.1
+tau_1600_eco1,core_area_um2,46918.7
+tau_1600_eco1,die_area_um2,49238.7
+tau_1600_eco1,excepted_endpoints,352
+tau_1600_eco1,exceptions,14
+tau_1600_eco1,hold_slack_ns,0.004615
+tau_1600_eco1,max_delays_ns,0.625
+tau_1600_eco1,period_ns,0.625
+tau_1600_eco1,power_mw,169.416
+tau_1600_eco1,setup_slack_ns,-0.03524
+tau_1600_eco1,synth_cells,69490
+tau_1600_eco1,timed_endpoints,78782
+tau_1600_eco1,wire_length_um,583964
 tau_l4,bench_cycles,170027
 tau_l4,bench_throughput_pct,99.9
 tau_l4,cell_area_um2,16166.9

@@ -74,7 +74,7 @@ start  = "build/tau_1600/flow/results/asap7/tau/1600/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The logic cells that the netlist update removed and the ECO's new flops.
 # The list between the markers is written by eco/scripts/frozen_except.py
-# from the ECO's comparison with the base (build/tau_1600_eco1, run 45 to 47).
+# from the ECO's comparison with the base in run 47.
 # begin except
 except = [
     "_092786_", "_092799_", "_093983_", "_111878_",

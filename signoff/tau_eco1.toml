@@ -63,7 +63,7 @@ start  = "build/flow/results/asap7/tau/base/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The logic cells that the netlist update removed and the ECO's new flops.
 # The list between the markers is written by eco/scripts/frozen_except.py
-# from the ECO's comparison with the base (build/tau_eco1, run 45 to 47).
+# from the ECO's comparison with the base in run 49.
 # begin except
 except = [
     "_108490_", "_108530_", "_108545_", "_108546_",
