@@ -341,7 +341,7 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Equivalence of each ECO's routed netlist with the patched RTL, the sign-off equivalence
        with the patched synthesis, and the read-back runs of the patched bench on the routed
        netlist in the sign-off gate simulation.
-     - E1_STATE
+     - open: proved in tau_1600_eco1 and tau_l4_eco1 (runs 47, 50); tau_eco1 differs (run 49)
    * - E2
      - The frozen check's start was the base's routed database in the router's own format, which
        the sign-off tools cannot read, so every ECO configuration fails.
@@ -349,7 +349,7 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - The start is the base's final DEF.
      - The frozen check of each ECO configuration, with the cells added, removed, resized and
        moved and the nets rerouted in its run record.
-     - E2_STATE
+     - closed: the frozen check ran on the base DEF and passed in run 49
    * - E3
      - The patch was built by a copy of the fan-in cones by script, while the router has its own
        netlist update for a routed design.
@@ -358,7 +358,7 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        tools/. A copy by script stands in only where the update was seen to fail.
      - The ECO's run record, with the step that made the patch, its log lines and the frozen
        check's figures.
-     - E3_STATE
+     - closed: record "Runs 45 to 50: ECO 1"
    * - E4
      - A core reset that enters at the edge after the read-back's macro read drops the one cycle
        of valid data while the request stays pending, so after the reset the request completes
@@ -371,7 +371,7 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Runs of the patched bench with a core reset and with a csr reset at each cycle of a
        read-back, and a read-back in the first cycle after each reset, checked against the
        stored word.
-     - E4_STATE
+     - closed: the readback run of the patched bench passes, and a mark kept through either reset fails it
    * - E5
      - New flops put into the nearest chain by distance make a shift hop from an earlier clock
        leaf to a later one, in the tightest hold class, and the scan shift simulation reads the
@@ -381,7 +381,7 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        and the chain file is written again from the ECO's database.
      - Scan shift simulation through every chain of each ECO configuration, and hold at FF in
        shift mode.
-     - E5_STATE
+     - open: scan shift passes in runs 47 and 50; run 50 has no finished sign-off for hold in shift
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths.

@@ -1265,9 +1265,9 @@ ECO 1
   enable pins, the held read data and a layer 2 clock gate's enable. Registering the read-back
   request before the macro read would take the decode out of those paths, at one more cycle of
   latency. Not tried.
-- The equivalence check of ``tau_eco1``'s routed netlist with the patched RTL ended without an
-  answer in runs 46 and 49, while those of the other two ECO configurations were proved. The
-  cause was not found.
+- ``tau_eco1``'s routed netlist differs from the patched RTL in 53 registers of lane 0 (run 49's
+  sign-off), and its equivalence check ends without an answer, while those of the other two ECO
+  configurations were proved. The step that breaks it was not found.
 - The ECO's detailed route also rerouted 413 to 609 nets of the base whose pins did not change.
 - The ECO's Vt steps move some base cells one Vt faster (1 to 41 cells), so the cell leakage
   after the ECO is above that before its Vt steps.

@@ -17,8 +17,11 @@ ECO_SCRIPTS     = $(PROJECT_ROOT)/eco/scripts
 ECO_RUN         = $(FLOW_MAKE) run ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_TARGET=$(ECO_TARGET) \
                   ECO_TARGET_FILE=$(ECO_TARGET_FILE)
 
+# Signatures of the patched netlist cover the inputs of every register,
+# clock gate and macro and every output port, so that the final layout is
+# checked against it everywhere.
 export ECO_UPDATE_TCL      = $(PROJECT_ROOT)/tools/eco_update.tcl
-export ECO_SIGNATURE_SCOPE = u_control.*
+export ECO_SIGNATURE_SCOPE = *
 
 # Repair of the patch on extracted wires: setup to 5 ps, and hold only where
 # it fails, since the repair pads every narrow hold end, the base's too, at
@@ -50,7 +53,7 @@ eco-layout: eco-vt-mix eco-compare
 eco-target: $(ECO_TARGET)
 
 $(ECO_TARGET): $(SYNTHESIS_NETLIST) $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_SCRIPTS)/eco_target.tcl \
-               $(ECO_SCRIPTS)/eco_chains.tcl $(ECO_SCRIPTS)/eco_signatures.tcl
+               $(ECO_SCRIPTS)/eco_chains.tcl $(ECO_SCRIPTS)/eco_signatures.tcl $(PROJECT_ROOT)/mk/eco_layout.mk
 	$(ECO_RUN) RUN_SCRIPT=$(ECO_SCRIPTS)/eco_target.tcl RUN_LOG_NAME_STEM=eco_target > /dev/null \
 	    || (tail -20 $(FLOW_LOGS)/eco_target.log; exit 1)
 	grep -h "^eco_target:" $(FLOW_LOGS)/eco_target.log

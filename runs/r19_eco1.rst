@@ -177,16 +177,54 @@ check of its routed netlist with the patched RTL ended without an answer, also w
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-From commit 6effecd the repair rebuilds cones only from their own leaves and does not remap gates,
-and run 49's routed netlist is proved equal to the patched RTL. Runs 47 and 50 were made before
-that change, and their routed netlists were proved equal as well.
+From commit 6effecd the repair rebuilds cones only from their own leaves and does not remap gates.
+Run 49's equivalence check still ended without an answer, and its sign-off then showed why: the
+routed netlist of ``tau_eco1`` is wrong. Runs 47 and 50 were made before that change, and their
+routed netlists were proved equal to the patched RTL. The derivative's ECO at commit 6effecd gives
+a final DEF and chain file byte for byte equal to run 50's.
 
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+The sign-off runs ended as follows. Only run 47 finished. Run 49 had reached its function checks
+when this record was written, and run 50 was ended twice by the machine's memory limit while
+three sign-off runs and the ECO of a fourth layout ran side by side.
+
+.. code-block:: text
+
+   run 47  SIGNOFF FAIL tau_1600_eco1 (not signed off): 27 passed; failed: frozen, slack, faults
+   run 49  FAIL  equiv        5 of 6 items passed
+           FAIL  gatesim      12 of 24 items passed
+           FAIL  rtl          5 of 6 items passed
+                 fail registers: 53 of 18634 registers' next states differ from the RTL:
+                 u_lane[0].shift_attention[0], ...
+           PASS  frozen       6 of 6 items passed
+   run 50  signoff ended by the memory limit (exit 137) after design, equiv (PASS) and crossings
+
+In run 47 the frozen check failed because the configuration had no exception list yet (131
+removed cells and the 34 new flops); the list was written from run 47's comparison afterwards and
+not run again. Its slack check failed at SS::
+
+   fail setup/func/SS: -0.03524 ns (at least 0), u_control.u_bridge.request_address[11]$_SDFF_PP0_/QN
+        to u_control.u_weight_store.g_model[1].u_layer2_gate.u_icg/ENA; 10 of 39081 endpoints miss
+
+and its three planted RTL faults were not caught in the ECO's copy of the project, whose bench
+passed on each. Run 47's own checks passed except the flow gate (setup -41.1 ps at the flow's
+timing). Run 50's own checks passed: clock windows, scan shift through all 16 chains on the new
+chain file, the reset simulation at four lanes with revision 1, Vt mix and leakage, utilization,
+the layout check, the routed-database check and the flow gate. The abstracts of all three ECO
+layouts are byte for byte their bases' release 1.3 abstracts, and ``make lef-compare`` passed on
+each. The other views were not written.
 
 Open
 ====
 
-OPEN_RESULTS
+- ``tau_eco1``: the routed netlist differs from the patched RTL in 53 registers of lane 0, so the
+  ECO's layout of ``tau`` is wrong. The step that breaks it was not found.
+- ``tau_1600_eco1``: setup at SS, -35.2 ps at sign-off. The patch's repair, the registered slice
+  and two further repair settings (-40.2 and -10.4 ps at the flow's timing) did not close it. The
+  frozen check with the exception list and the planted RTL faults in the ECO's copy are open.
+- ``tau_l4_eco1``: the sign-off run did not complete.
+- No run rebuilt a base from a clean checkout, so the byte-for-byte rebuild of release 1.3 is not
+  shown for the ECO configurations. The views other than the abstract, the release runs and
+  release 1.4 were not made.

@@ -497,7 +497,10 @@ foreach flop $new_flops {
     lassign [dict get $chain_place [$previous getName]] chain position next scan_out
 
     # Back from the next flop's SI (or the scan output) through the
-    # repeaters of the hop to the pin on the previous flop's output net
+    # repeaters of the hop, as far as they serve the hop alone. A repeater
+    # whose output also feeds logic stays where it is: the new flop then
+    # takes its SI from that repeater's net, and only the pin that leads on
+    # along the chain moves to the new flop's output.
     set previous_net [[$previous findITerm QN] getNet]
     if {$next ne ""} {
         set onward [[$block findInst $next] findITerm SI]
@@ -507,6 +510,8 @@ foreach flop $new_flops {
         set net [[$block findBTerm $scan_out] getNet]
     }
     while {$net ne $previous_net} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$onward ne "" && $loads > 1} break
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
             error "eco: the hop from [$previous getName] to $next runs through logic"
@@ -529,7 +534,7 @@ foreach flop $new_flops {
     if {[$scan_input getNet] ne "NULL"} {
         $scan_input disconnect
     }
-    $scan_input connect $previous_net
+    $scan_input connect $net
 
     # The new flop now stands between the previous flop and its successor.
     dict incr chain_length $chain
@@ -736,6 +741,29 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
 }
 set timing_after [timing_summary]
 note [format "Vt recovery: %d of %d LVT and SLVT patch cells to RVT" $swapped [llength $candidates]]
+
+# ----------------------------------------------------------------------------
+# Logic of the final layout
+# ----------------------------------------------------------------------------
+
+# Every pin that the patched netlist's signatures cover must still match
+# them after chains, repair and recovery. A chain edit that moved a repeater
+# shared with logic once changed 47 register inputs in the lanes, which the
+# check after the update alone could not see.
+signature_clear
+set final_failures {}
+dict for {pin hash} $target_signatures {
+    if {[signature_hash [format %llx [signature_pin $pin]]] != $hash} {
+        lappend final_failures $pin
+    }
+}
+if {[llength $final_failures]} {
+    foreach pin [lrange $final_failures 0 19] {
+        puts "eco: FAIL $pin differs from the patched netlist in the final layout"
+    }
+    error "eco: [llength $final_failures] pins of the final layout differ from the patched netlist"
+}
+note [format "final layout: all %d pins with a signature match the patched netlist" [dict size $target_signatures]]
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 
