@@ -1,9 +1,10 @@
 --- a/rtl/tau_control.sv
 +++ b/rtl/tau_control.sv
-@@ -53,6 +53,11 @@
+@@ -53,6 +53,12 @@
    logic         load_request;
    logic         load_model;
    logic         load_done;
++  logic         request_wmem;
 +  logic         readback_request;
 +  logic [5:0]   readback_address;
 +  logic [2:0]   readback_slice;
@@ -12,7 +13,23 @@
    logic [1:0]   busy;
  
    tau_csr_bridge u_bridge (
-@@ -96,6 +101,11 @@
+@@ -73,6 +79,7 @@
+     .request_write   (request_write),
+     .request_address (request_address),
+     .request_data    (request_data),
++    .request_wmem    (request_wmem),
+     .request_done    (request_done),
+     .request_rdata   (request_rdata)
+   );
+@@ -87,6 +94,7 @@
+     .request_write    (request_write),
+     .request_address  (request_address),
+     .request_data     (request_data),
++    .request_wmem     (request_wmem),
+     .request_done     (request_done),
+     .request_rdata    (request_rdata),
+     .commit_request   (commit_request),
+@@ -96,6 +104,11 @@
      .load_request     (load_request),
      .load_model       (load_model),
      .load_done        (load_done),
@@ -24,7 +41,7 @@
      .busy             (busy),
      .model_ready      (model_ready),
      .hist_tlast_error (hist_tlast_error),
-@@ -118,6 +128,11 @@
+@@ -118,6 +131,11 @@
      .load_request     (load_request),
      .load_model       (load_model),
      .load_done        (load_done),
@@ -36,6 +53,40 @@
      .params0          (params0),
      .params1          (params1),
      .user_start       (user_start),
+--- a/rtl/tau_csr_bridge.sv
++++ b/rtl/tau_csr_bridge.sv
+@@ -23,6 +23,7 @@
+   output logic        request_write,
+   output logic [15:0] request_address,
+   output logic [31:0] request_data,
++  output logic        request_wmem,
+   input  logic        request_done,
+   input  logic [31:0] request_rdata
+ );
+@@ -214,7 +215,9 @@
+     end
+   end
+ 
+-  // Captured request, taken once at the request edge
++  // Captured request, taken once at the request edge. The decode of the
++  // weight memory's window is captured with the address, which it always
++  // matches, so that the core's response logic does not wait on it.
+   tau_clock_gate u_capture_gate (
+     .clk         (clk),
+     .enable      (capture),
+@@ -228,10 +231,12 @@
+       request_write   <= 1'b0;
+       request_address <= '0;
+       request_data    <= '0;
++      request_wmem    <= 1'b0;
+     end else begin
+       request_write   <= hold_write_q;
+       request_address <= hold_address_q;
+       request_data    <= hold_data_q;
++      request_wmem    <= hold_address_q[15:9] == tau_pkg::ADDR_WEIGHT_MEM[15:9];
+     end
+   end
+ 
 --- a/rtl/tau_pkg.sv
 +++ b/rtl/tau_pkg.sv
 @@ -25,6 +25,8 @@
@@ -49,7 +100,15 @@
    typedef struct packed {
 --- a/rtl/tau_regs.sv
 +++ b/rtl/tau_regs.sv
-@@ -24,6 +24,11 @@
+@@ -14,6 +14,7 @@
+   input  logic         request_write,
+   input  logic [15:0]  request_address,
+   input  logic [31:0]  request_data,
++  input  logic         request_wmem,
+   output logic         request_done,
+   output logic [31:0]  request_rdata,
+ 
+@@ -24,6 +25,11 @@
    output logic         load_request,
    output logic         load_model,
    input  logic         load_done,
@@ -61,7 +120,7 @@
    input  logic [1:0]   busy,
  
    output logic [1:0]   model_ready,
-@@ -38,6 +43,7 @@
+@@ -38,6 +44,7 @@
    // ==========================================================================
  
    logic       is_weight;
@@ -69,7 +128,7 @@
    logic       is_model_ctrl;
    logic       is_id;
    logic       is_status;
-@@ -45,13 +51,14 @@
+@@ -45,13 +52,15 @@
    logic [2:0] slice;
    logic       commit_model;
  
@@ -80,8 +139,9 @@
 -  assign is_error_clear = request_address == ADDR_ERROR_CLEAR;
 -  assign slice          = request_address[2:0];
 -  assign commit_model   = request_address[8];
++  // The bridge decodes the weight memory's window as it captures the request.
 +  assign is_weight        = request_address[15:9] == 7'd0;
-+  assign is_weight_memory = request_address[15:9] == ADDR_WEIGHT_MEM[15:9];
++  assign is_weight_memory = request_wmem;
 +  assign is_model_ctrl    = request_address == ADDR_MODEL_CTRL;
 +  assign is_id            = request_address == ADDR_ID;
 +  assign is_status        = request_address == ADDR_STATUS;
@@ -91,7 +151,7 @@
  
    // ==========================================================================
    // Request sequencing
-@@ -63,6 +70,7 @@
+@@ -63,6 +72,7 @@
    logic       commit_write;
    logic       commit_refused;
    logic       control_write;
@@ -99,7 +159,7 @@
    logic [1:0] load_refused;
    logic [1:0] load_todo_q;
    logic [1:0] ready_q;
-@@ -75,12 +83,16 @@
+@@ -75,12 +85,16 @@
    assign commit_write   = request_write & is_weight & (slice == 3'd7);
    assign commit_refused = ready_q[commit_model] | busy[commit_model];
    assign control_write  = request_write & is_model_ctrl;
@@ -118,7 +178,7 @@
        request_done = request_valid & ~(commit_write & ~commit_refused) & ~control_write;
      end else if (commit_write) begin
        request_done = request_valid & commit_done;
-@@ -105,6 +117,11 @@
+@@ -105,6 +119,11 @@
    assign load_request   = request_valid & started_q & control_write & (load_todo_q != 2'b00);
    assign load_model     = ~load_todo_q[0];
  
@@ -130,7 +190,7 @@
    // ==========================================================================
    // Model ready bits
    // ==========================================================================
-@@ -178,10 +195,13 @@
+@@ -178,10 +197,13 @@
      request_rdata = '0;
      if (is_weight) begin
        request_rdata = staging[32*slice +: 32];
