@@ -3,7 +3,7 @@
 # Sign-off configuration of the 1.47 GHz grade
 # ============================================================================
 
-include = ["signoff/tau.limits.toml", "signoff/tau_block.toml"]
+include = ["signoff/tau.limits.toml", "signoff/tau_block.toml", "signoff/tau_block_faults.toml"]
 design  = "design.json"
 
 [files]

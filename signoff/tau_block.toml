@@ -109,29 +109,3 @@ reason = "held stable while the request level is high, and captured once at the 
 scheme = "qualified"
 from   = ["u_control.u_bridge.rdata_q"]
 reason = "held stable while the acknowledge level is high, and captured when the synchronized acknowledge arrives"
-
-# ----------------------------------------------------------------------------
-# Planted faults of the RTL and the bench
-# ----------------------------------------------------------------------------
-
-# Four-state reset, res_tlast without reset
-[[fault]]
-name    = "result_last_without_reset"
-patch   = "tests/faults/result_last_without_reset.patch"
-command = "make reset-sim"
-says    = "unknown control output: res_tlast=x"
-
-# Result queue overflow with the fit check stuck true (review S1)
-[[fault]]
-patch = "tests/faults/queue_fit_ignored.patch"
-fails = "bench"
-
-# Model register sets clocked during a core reset (review S2)
-[[fault]]
-patch = "tests/faults/model_sets_open_in_reset.patch"
-fails = "bench"
-
-# Port flops reset together with the logic behind them (review R6)
-[[fault]]
-patch = "tests/faults/ready_reset_with_logic.patch"
-fails = "bench"

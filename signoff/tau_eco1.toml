@@ -27,6 +27,35 @@ sdc  = ["constraints/shift.sdc"]
 # Planted faults
 # ----------------------------------------------------------------------------
 
+# The planted faults of the released RTL (as for the base configurations),
+# each followed by make's copy and patch of rtl/ into the ECO's sources.
+
+# Four-state reset, res_tlast without reset
+[[fault]]
+name    = "result_last_without_reset"
+patch   = "tests/faults/result_last_without_reset.patch"
+build   = "make CONFIG=tau_eco1 eco-source"
+command = "make CONFIG=tau_eco1 reset-sim"
+says    = "unknown control output: res_tlast=x"
+
+# Result queue overflow with the fit check stuck true (review S1)
+[[fault]]
+patch = "tests/faults/queue_fit_ignored.patch"
+build = "make CONFIG=tau_eco1 eco-source"
+fails = "bench"
+
+# Model register sets clocked during a core reset (review S2)
+[[fault]]
+patch = "tests/faults/model_sets_open_in_reset.patch"
+build = "make CONFIG=tau_eco1 eco-source"
+fails = "bench"
+
+# Port flops reset together with the logic behind them (review R6)
+[[fault]]
+patch = "tests/faults/ready_reset_with_logic.patch"
+build = "make CONFIG=tau_eco1 eco-source"
+fails = "bench"
+
 # Clock arrivals, one port register behind a delay cell in the final layout
 [[fault]]
 name    = "late_port_register"
@@ -63,30 +92,15 @@ start  = "build/flow/results/asap7/tau/base/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The logic cells that the netlist update removed and the ECO's new flops.
 # The list between the markers is written by eco/scripts/frozen_except.py
-# from the ECO's comparison with the base in run 49.
+# from the ECO's comparison with the base in run 53.
 # begin except
 except = [
-    "_108490_", "_108530_", "_108545_", "_108546_",
-    "_108561_", "_108562_", "_108563_", "_108564_",
-    "_108565_", "_108566_", "_108567_", "_108568_",
-    "_108569_", "_108570_", "_108571_", "_108572_",
-    "_108573_", "_108574_", "_108575_", "_108576_",
-    "_108577_", "_108578_", "_108579_", "_108580_",
-    "_108581_", "_108582_", "_108583_", "_108584_",
-    "_120185_", "_120198_", "_120202_", "_120267_",
-    "_120501_", "_120893_", "_120896_", "_120898_",
-    "_120910_", "_120911_", "_120941_", "_121267_",
-    "_121268_", "_121269_", "_121270_", "_121271_",
-    "_121272_", "_121273_", "_121274_", "_121275_",
-    "_121276_", "_121277_", "_121278_", "_121279_",
-    "_121280_", "_121281_", "_121282_", "_121283_",
-    "_121284_", "_121285_", "_121286_", "_121287_",
-    "_121288_", "_121289_", "_121290_", "_121291_",
-    "_121292_", "_121293_", "_121294_", "_121295_",
-    "_121296_", "_121297_", "_121614_", "_121615_",
-    "_121668_", "_121669_", "_122861_", "_123629_",
-    "hold7811", "hold7812", "hold7813", "hold7866",
-    "u_control.u_weight_store.readback_*",
+    "_089183_", "_108490_", "_108526_", "_108545_",
+    "_108546_", "_120185_", "_120188_", "_120193_",
+    "_120194_", "_120195_", "_120196_", "_120264_",
+    "_120265_", "_120269_", "_120894_", "_120895_",
+    "_120898_", "_120910_", "_120911_", "hold7866",
+    "u_control.u_bridge.request_wmem*", "u_control.u_weight_store.readback_*",
 ]
 # end except
 reason = "ECO 1 replaces the gates of the changed cones and adds the read-back flops, which join the clock tree's leaves"

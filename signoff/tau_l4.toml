@@ -3,7 +3,7 @@
 # Sign-off configuration of the four-lane derivative, 1.47 GHz
 # ============================================================================
 
-include = ["signoff/tau_l4.limits.toml", "signoff/tau_block.toml"]
+include = ["signoff/tau_l4.limits.toml", "signoff/tau_block.toml", "signoff/tau_block_faults.toml"]
 design  = "design_tau_l4.json"
 
 [files]

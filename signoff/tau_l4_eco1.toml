@@ -27,6 +27,35 @@ sdc  = ["constraints/shift.sdc"]
 # Planted faults
 # ----------------------------------------------------------------------------
 
+# The planted faults of the released RTL (as for the base configurations),
+# each followed by make's copy and patch of rtl/ into the ECO's sources.
+
+# Four-state reset, res_tlast without reset
+[[fault]]
+name    = "result_last_without_reset"
+patch   = "tests/faults/result_last_without_reset.patch"
+build   = "make CONFIG=tau_l4_eco1 eco-source"
+command = "make CONFIG=tau_l4_eco1 reset-sim"
+says    = "unknown control output: res_tlast=x"
+
+# Result queue overflow with the fit check stuck true (review S1)
+[[fault]]
+patch = "tests/faults/queue_fit_ignored.patch"
+build = "make CONFIG=tau_l4_eco1 eco-source"
+fails = "bench"
+
+# Model register sets clocked during a core reset (review S2)
+[[fault]]
+patch = "tests/faults/model_sets_open_in_reset.patch"
+build = "make CONFIG=tau_l4_eco1 eco-source"
+fails = "bench"
+
+# Port flops reset together with the logic behind them (review R6)
+[[fault]]
+patch = "tests/faults/ready_reset_with_logic.patch"
+build = "make CONFIG=tau_l4_eco1 eco-source"
+fails = "bench"
+
 # Clock arrivals, one port register behind a delay cell in the final layout
 [[fault]]
 name    = "late_port_register"
@@ -63,34 +92,14 @@ start  = "build/tau_l4/flow/results/asap7/tau/l4/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The logic cells that the netlist update removed and the ECO's new flops.
 # The list between the markers is written by eco/scripts/frozen_except.py
-# from the ECO's comparison with the base in run 50.
+# from the ECO's comparison with the base in run 53.
 # begin except
 except = [
-    "_106492_", "_126221_", "_126226_", "_126236_",
-    "_126237_", "_126238_", "_126239_", "_126240_",
-    "_126241_", "_132092_", "_132185_", "_147440_",
-    "_147441_", "_147442_", "_147443_", "_147444_",
-    "_147445_", "_147446_", "_147447_", "_147448_",
-    "_147449_", "_147450_", "_147451_", "_147452_",
-    "_147453_", "_147454_", "_147455_", "_147456_",
-    "_147457_", "_147458_", "_147459_", "_147460_",
-    "_147461_", "_147462_", "_147463_", "_147464_",
-    "_147465_", "_147467_", "_147468_", "_147469_",
-    "_147470_", "_147471_", "_147472_", "_147473_",
-    "_147474_", "_147475_", "_147476_", "_147723_",
-    "_147724_", "_147725_", "_147726_", "_147727_",
-    "_147938_", "_147939_", "_147940_", "_147941_",
-    "_147942_", "_147943_", "_147944_", "_147945_",
-    "_147946_", "_147947_", "_147948_", "_147949_",
-    "_147950_", "_147951_", "_147952_", "_147953_",
-    "_147954_", "_147955_", "_147956_", "_147957_",
-    "_147958_", "_147959_", "_147996_", "_148112_",
-    "_148113_", "_148468_", "_148838_", "_149730_",
-    "_149731_", "_149732_", "_149733_", "_155527_",
-    "_155843_", "_155844_", "_155845_", "_155846_",
-    "_155847_", "_155932_", "_155933_", "_156334_",
-    "_156335_", "_156337_", "_156338_", "_156359_",
-    "_156585_", "_156586_", "_156587_", "_158353_",
+    "_106492_", "_126226_", "_131748_", "_132092_",
+    "_132094_", "_132185_", "_132403_", "_132436_",
+    "_148838_", "_149730_", "_149731_", "_149732_",
+    "_149733_", "_156334_", "_156335_", "_156337_",
+    "_156338_", "_156586_", "_156587_", "u_control.u_bridge.request_wmem*",
     "u_control.u_weight_store.readback_*",
 ]
 # end except
