@@ -169,17 +169,17 @@ vt-budget:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The released block and the four-lane derivative are built through routing,
-# and ECO 1 on the derivative's routed database after them. The derivative's
-# and the ECO's benches run beside the block's tests. The ECO on tau is left
-# out, because the equivalence of its routed netlist ends without an answer.
-CI_CONFIGS = tau tau_l4 tau_l4_eco1
+# Every configuration is built through routing, each ECO 1 configuration on
+# its base's routed database right after the base. The ECO benches of the
+# block and of the four-lane derivative run beside the block's tests.
+CI_CONFIGS = tau tau_eco1 tau_1600 tau_1600_eco1 tau_l4 tau_l4_eco1
 
 ci:
-	@echo "ci: configurations $(CI_CONFIGS) built through routing, tau_l4_eco1 as ECO 1 on tau_l4"
+	@echo "ci: configurations $(CI_CONFIGS) built through routing, the _eco1 ones as ECO 1 on their bases"
 	$(MAKE) test
 	$(MAKE) CONFIG=tau_l4 bench
 	$(MAKE) CONFIG=tau_eco1 eco-source bench
+	$(MAKE) CONFIG=tau_l4_eco1 eco-source bench
 	for config in $(CI_CONFIGS); do $(MAKE) CONFIG=$$config ci-layout || exit 1; done
 
 ci-layout:
