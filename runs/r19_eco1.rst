@@ -52,20 +52,28 @@ not been made.
 How the patch is made
 =====================
 
-The router's netlist update was first given the patched synthesis as it stands. Synthesis maps
-the whole block afresh, so the update replaced far more than the patch (run 45, ``tau``)::
+The router's netlist update pairs registers by name and takes each input of a register from the
+netlist that it is given. It was first given the patched synthesis as it stands, which has plain
+flops and no scan chains, so the update turned nearly every register of the base into a plain flop
+and replaced far more than the patch (run 45, ``tau``)::
 
     update_netlist returned 36546 in 5 s
     removed 2197 added 313 resized 18605 moved 6852
 
-The ECO therefore writes a target netlist first (eco/scripts/eco_target.tcl): the base's own
-routed netlist, with the fan-in cones of every register, clock gate enable, macro input pin and
-output port whose function differs taken from the patched synthesis, compared by random
-signatures of 16,384 vectors on the patched pins. The router's netlist update then brings the
-database to that target, and changed only the patch::
+The ECO therefore writes a target netlist first (eco/scripts/eco_target.tcl): the patched synthesis
+with its flops swapped for scan flops and stitched in the order of the base's chain file, each
+scan output taking the last flop of its chain. A flop that the base lacks keeps its scan input open
+and is put into a chain after the update. The target file also holds random signatures of 16,384
+vectors for every input of a register, clock gate and macro and every output port of the patched
+netlist. Synthesis maps the unchanged logic as it did for the base, under the same names, so the
+router's netlist update then brings the database to the target and changed only the patch::
 
     update_netlist returned 979 in 3 s
     removed 119 added 297 resized 0 moved 0
+
+(This section was corrected after the record was first written: it had described the target as
+the base's routed netlist with the changed cones copied in from the patched synthesis, which is
+not what eco/scripts/eco_target.tcl does.)
 
 After the update the ECO checks every end of a register, clock gate, macro pin and port against
 the patched netlist (finding E1). In run 49, 169 ends had another driver, among them the weight
