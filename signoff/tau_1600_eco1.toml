@@ -103,7 +103,7 @@ start  = "build/tau_1600/flow/results/asap7/tau/1600/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The logic cells that the netlist update removed and the ECO's new flops.
 # The list between the markers is written by eco/scripts/frozen_except.py
-# from the ECO's comparison with the base in run 53.
+# from the ECO's comparison with the base in run 57.
 # begin except
 except = [
     "_092786_", "_092799_", "_093983_", "_111878_",

@@ -256,6 +256,74 @@ proc endpoint_drivers {} {
     return $drivers
 }
 
+# Place to cut the scan hop from a chain flop to the next flop's SI (or the
+# scan output), as {pin net}: the pin that leads on along the chain moves to
+# the new flop's output, and the new flop takes its SI from the net. Walking
+# back from the next flop through the repeaters of the hop, a net with another
+# load ends the walk, since the repeaters above it feed logic too; the walk
+# never passes a scan output's net that has other loads. The scan shift test
+# expects every hop to invert an even number of times besides the flop's own
+# output, so the cut must leave an even count of inverters on each side: the
+# place nearest the previous flop that does is taken. Returns {} where there
+# is none.
+proc hop_cut {previous next scan_out} {
+    set block [ord::get_db_block]
+    set previous_net [[$previous findITerm QN] getNet]
+    if {$next ne ""} {
+        set onward [[$block findInst $next] findITerm SI]
+        set net [$onward getNet]
+    } else {
+        set onward ""
+        set net [[$block findBTerm $scan_out] getNet]
+    }
+    # Places from the next flop back, each {pin net inverters-below}
+    set places {}
+    set below 0
+    set shared 0
+    while {$net ne $previous_net} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > 1} {
+            if {$onward eq ""} { return {} }
+            set shared 1
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
+            return {}
+        }
+        if {$onward ne ""} { lappend places [list $onward $net $below] }
+        set below [expr {$below + [string match *INV* [[[$driver getInst] getMaster] getName]]}]
+        set onward [[$driver getInst] findITerm A]
+        set net [$onward getNet]
+    }
+    if {$onward eq ""} {
+        return {}
+    }
+    lappend places [list $onward $net $below]
+
+    # Inverters from the shared net up to the previous flop
+    set above 0
+    if {$shared} {
+        set up $net
+        while {$up ne $previous_net} {
+            set driver [$up getFirstOutput]
+            if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
+                return {}
+            }
+            incr above [string match *INV* [[[$driver getInst] getMaster] getName]]
+            set up [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    set total [expr {$above + $below}]
+    foreach place [lreverse $places] {
+        lassign $place pin cut_net inverters_below
+        if {($total - $inverters_below) % 2 == 0 && $inverters_below % 2 == 0} {
+            return [list $pin $cut_net]
+        }
+    }
+    return {}
+}
+
 proc new_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -475,7 +543,7 @@ foreach flop $new_flops {
     # so that the chains stay within their balance. A synchronizer's first
     # stage keeps its second stage behind it, and a chain's first flop,
     # which the reorder after the tree leaves in place, is passed over.
-    set previous ""
+    set candidates {}
     foreach iterm [$leaf getITerms] {
         set inst [$iterm getInst]
         if {$inst eq $flop || ![dict exists $chain_place [$inst getName]]} continue
@@ -484,44 +552,31 @@ foreach flop $new_flops {
         lassign [inst_centre $inst] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         set length [dict get $chain_length [lindex [dict get $chain_place [$inst getName]] 0]]
-        if {$previous eq "" || $length < $previous_length
-            || ($length == $previous_length && $distance < $previous_distance)} {
+        lappend candidates [list $inst $length $distance]
+    }
+    # Tcl sorts are stable, so ties keep the order of the leaf's pins.
+    set candidates [lsort -integer -index 1 [lsort -integer -index 2 $candidates]]
+
+    # Of those, the first whose hop out has a place to cut (see hop_cut)
+    set previous ""
+    set passed 0
+    foreach candidate $candidates {
+        set inst [lindex $candidate 0]
+        lassign [dict get $chain_place [$inst getName]] chain position next scan_out
+        set cut [hop_cut $inst $next $scan_out]
+        if {[llength $cut]} {
             set previous $inst
-            set previous_distance $distance
-            set previous_length $length
+            break
         }
+        incr passed
     }
     if {$previous eq ""} {
-        error "eco: no chain flop on leaf [$leaf getName] for $name"
+        error "eco: no chain flop on leaf [$leaf getName] for $name has a hop out with a place to cut"
     }
-    lassign [dict get $chain_place [$previous getName]] chain position next scan_out
-
-    # Back from the next flop's SI (or the scan output) through the
-    # repeaters of the hop, as far as they serve the hop alone. A repeater
-    # whose output also feeds logic stays where it is: the new flop then
-    # takes its SI from that repeater's net, and only the pin that leads on
-    # along the chain moves to the new flop's output.
-    set previous_net [[$previous findITerm QN] getNet]
-    if {$next ne ""} {
-        set onward [[$block findInst $next] findITerm SI]
-        set net [$onward getNet]
-    } else {
-        set onward ""
-        set net [[$block findBTerm $scan_out] getNet]
+    if {$passed} {
+        note "$name: $passed chain flops of its leaf passed over, their hops out have no place to cut"
     }
-    while {$net ne $previous_net} {
-        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-        if {$onward ne "" && $loads > 1} break
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_repeater [[[$driver getInst] getMaster] getName]]} {
-            error "eco: the hop from [$previous getName] to $next runs through logic"
-        }
-        set onward [[$driver getInst] findITerm A]
-        set net [$onward getNet]
-    }
-    if {$onward eq ""} {
-        error "eco: [$previous getName] drives $scan_out directly"
-    }
+    lassign $cut onward net
 
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
