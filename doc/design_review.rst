@@ -341,7 +341,9 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Equivalence of each ECO's routed netlist with the patched RTL, the sign-off equivalence
        with the patched synthesis, and the read-back runs of the patched bench on the routed
        netlist in the sign-off gate simulation.
-     - open: proved in tau_1600_eco1 and tau_l4_eco1 (runs 47, 50); tau_eco1 differs (run 49)
+     - closed: the sign-off equiv, rtl and gatesim checks pass in all three configurations (runs
+       54, 56 and 58); run 49's wrong netlist of tau_eco1 came from the chain insertion, fixed in
+       commit 561802d, after which the ECO checks every pin on its final layout
    * - E2
      - The frozen check's start was the base's routed database in the router's own format, which
        the sign-off tools cannot read, so every ECO configuration fails.
@@ -349,7 +351,8 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - The start is the base's final DEF.
      - The frozen check of each ECO configuration, with the cells added, removed, resized and
        moved and the nets rerouted in its run record.
-     - closed: the frozen check ran on the base DEF and passed in run 49
+     - closed: the frozen check ran on each base's DEF and passed in runs 54, 56 and 58, with
+       the cells and nets in record "Runs 51 to 58: ECO 1 sign-off"
    * - E3
      - The patch was built by a copy of the fan-in cones by script, while the router has its own
        netlist update for a routed design.
@@ -358,7 +361,8 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        tools/. A copy by script stands in only where the update was seen to fail.
      - The ECO's run record, with the step that made the patch, its log lines and the frozen
        check's figures.
-     - closed: record "Runs 45 to 50: ECO 1"
+     - closed: record "Runs 45 to 50: ECO 1" (the update given the raw synthesis, and the
+       target netlist that it serves); no cone copy by script was needed
    * - E4
      - A core reset that enters at the edge after the read-back's macro read drops the one cycle
        of valid data while the request stays pending, so after the reset the request completes
@@ -371,7 +375,8 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
      - Runs of the patched bench with a core reset and with a csr reset at each cycle of a
        read-back, and a read-back in the first cycle after each reset, checked against the
        stored word.
-     - closed: the readback run of the patched bench passes, and a mark kept through either reset fails it
+     - closed: the readback run of the patched bench passes in the sign-off bench and gate
+       simulation of runs 54, 56 and 58, and a mark kept through either reset fails it
    * - E5
      - New flops put into the nearest chain by distance make a shift hop from an earlier clock
        leaf to a later one, in the tightest hold class, and the scan shift simulation reads the
@@ -381,7 +386,10 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        and the chain file is written again from the ECO's database.
      - Scan shift simulation through every chain of each ECO configuration, and hold at FF in
        shift mode.
-     - open: scan shift passes in runs 47 and 50; run 50 has no finished sign-off for hold in shift
+     - closed: scan shift passes through all 16 chains on each ECO's chain file, and hold at FF
+       in the shift mode in the sign-off slack check (runs 54, 56 and 58); the ECO's report finds
+       every new flop in its chain's order. Run 55's scan shift failed on a chain cut between two
+       inverters, and the cut keeps even inverter counts from commit 335ef1c
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths.

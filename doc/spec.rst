@@ -161,18 +161,23 @@ loaded model word by word before it sets the ready bit, and after a csr reset, w
 memory. The change is made as an ECO on the routed databases of release 1.3 of all three
 configurations, which become ``tau_eco1``, ``tau_1600_eco1`` and ``tau_l4_eco1``.
 
-A read of WEIGHT_MEM is a register request like any other. The register block decodes it in the
-request's first cycle and asks the weight store for word {model, word}. The weight store reads the
-macro in the next cycle without a layer 1 read, as for a commit, so the layer 1 reads keep every
-second cycle and their priority and the read-back waits at most one cycle. The macro read is
-marked by a flop, and in the next cycle slice k of the macro's read data is registered beside the
-macro and a second mark is set. Both marks clear in either reset. The request ends in the cycle of
-the second mark, when the registered slice goes into the held read data of the bridge's clk half,
-and it crosses to clk_csr as every read does. The slice is registered because the macro's read
-data arrives late in the cycle (at SS), and the selection and the way to the register port after
-it missed setup by 10 ps at 1.47 GHz and by 140 ps at 1.6 GHz in one cycle. A core reset in the middle of a
-read-back holds the request, and the macro is read again after the reset. A csr reset drops it.
-The write side of WEIGHT_MEM does nothing and is acknowledged.
+A read of WEIGHT_MEM is a register request like any other. The bridge's clk half decodes the window
+from the held address as it captures the request, into a flop beside the captured address
+(``request_wmem``), so the register block knows a read-back in the request's first cycle without
+decoding the captured address again, and asks the weight store for word {model, word}. With the
+decode after the captured address, the paths from that address into the response gate's enable, the
+held read data and the weight macro's pins missed setup at SS by up to 15.7 ps at 1.6 GHz (run 52,
+the flow's timing). The weight store reads the macro in the next cycle without a layer 1 read, as
+for a commit, so the layer 1 reads keep every second cycle and their priority and the read-back
+waits at most one cycle. The macro read is marked by a flop, and in the next cycle slice k of the
+macro's read data is registered beside the macro and a second mark is set. Both marks clear in
+either reset. The request ends in the cycle of the second mark, when the registered slice goes into
+the held read data of the bridge's clk half, and it crosses to clk_csr as every read does. The
+slice is registered because the macro's read data arrives late in the cycle (at SS), and the
+selection and the way to the register port after it missed setup by 10 ps at 1.47 GHz and by 140 ps
+at 1.6 GHz in one cycle. A core reset in the middle of a read-back holds the request, and the macro
+is read again after the reset. A csr reset drops it. The write side of WEIGHT_MEM does nothing and
+is acknowledged.
 
 rtl/, tb/, the flow and the sign-off configurations of release 1.3 are left as they are, so make
 rebuilds the released databases. eco/ holds the RTL patch, the testbench patch, the design
@@ -190,8 +195,8 @@ copies rtl/ and tb/ into the configuration's build folder and applies the patche
 #. writes the final database, DEF, GDS, netlist, SPEF and reports as the flow's final stage does.
 
 The patch's figures in each configuration are listed below, from the ECO's comparison of its
-final DEF with the base's (runs 49, 47 and 50, record "Runs 45 to 50: ECO 1"). Added and removed
-cells count logic cells, and fill is counted apart.
+final DEF with the base's (runs 54, 58 and 56, record "Runs 51 to 58: ECO 1 sign-off"). Added and
+removed cells count logic cells, and fill is counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -202,38 +207,39 @@ cells count logic cells, and fill is counted apart.
      - ``tau_1600_eco1``
      - ``tau_l4_eco1``
    * - Logic cells added, of them flops
-     - 708, 34
-     - 767, 34
-     - 687, 34
+     - 551, 35
+     - 612, 35
+     - 485, 35
    * - Logic cells removed
-     - 80
-     - 131
-     - 100
+     - 20
+     - 23
+     - 19
    * - Base cells resized (Vt), moved
-     - 40, 0
-     - 41, 0
-     - 1, 0
+     - 19, 0
+     - 43, 0
+     - 0, 0
    * - Fill cells added, removed
-     - 468, 734
-     - 496, 779
-     - 424, 618
+     - 418, 622
+     - 422, 696
+     - 410, 562
    * - Nets of the base with other pins, rerouted
-     - 590, 1,199
-     - 654, 1,204
-     - 607, 1,019
+     - 460, 947
+     - 460, 995
+     - 425, 906
    * - Patch cells in the bridge, register block, weight store
-     - 398, 33, 292
-     - 396, 99, 297
-     - 365, 41, 293
+     - 258, 28, 239
+     - 305, 29, 266
+     - 212, 18, 238
    * - Longest chain (shift cycles), release 1.3
-     - 1,242, 1,235
-     - 1,245, 1,235
+     - 1,241, 1,235
+     - 1,244, 1,235
      - 1,567, 1,558
 
-The 34 flops are the registered slice and the two marks. Each joins a clk chain behind a chain
-flop of its own clock leaf, of the shortest such chain, so that its arrival keeps the chain's
-latest-to-earliest order. The router's detailed route also rerouted nets of the base whose pins
-did not change (609, 551 and 413), next to the patch's new wires.
+The 35 flops are the registered slice, the two marks and the decoded window beside the captured
+address. Each joins a clk chain behind a chain flop of its own clock leaf, of the shortest such
+chain, so that its arrival keeps the chain's latest-to-earliest order. The router's detailed route
+also rerouted nets of the base whose pins did not change (487, 535 and 481), next to the patch's
+new wires.
 
 The ports, the descriptor, the register map and the outcome of colliding requests are given in the
 interface document (tau interface). This document gives the function, the schedule, the
@@ -1260,26 +1266,36 @@ Verification
 ECO 1
 -----
 
-- ``tau_1600_eco1`` misses setup at SS (record "Runs 45 to 50: ECO 1"). Its worst paths run from
-  the captured request address through the read-back decode into the weight macro's address and
-  enable pins, the held read data and a layer 2 clock gate's enable. Registering the read-back
-  request before the macro read would take the decode out of those paths, at one more cycle of
-  latency. Not tried.
-- ``tau_eco1``'s routed netlist differs from the patched RTL in 53 registers of lane 0 (run 49's
-  sign-off), and its equivalence check ends without an answer, while those of the other two ECO
-  configurations were proved. The step that breaks it was not found.
-- The ECO's detailed route also rerouted 413 to 609 nets of the base whose pins did not change.
-- The ECO's Vt steps move some base cells one Vt faster (1 to 41 cells), so the cell leakage
-  after the ECO is above that before its Vt steps.
+- Setup at SS is +1.4 ps in ``tau_l4_eco1`` at sign-off (run 56), against +17.0 ps in release
+  1.3, on a product path inside lane 3's layer 2 that the patch does not touch. The ECO's new
+  flops load clock leaves and its router moved nets of the base beside the patch; which of these
+  took the margin was not traced. In ``tau_1600_eco1`` the held read data keeps 6.1 ps at SS at
+  the flow's timing (run 57), the thinnest of the patch's own paths, with 43 base cells on those
+  paths one Vt faster.
+- The ECO's detailed route also rerouted 481 to 535 nets of the base whose pins did not change.
+  Holding all other nets as fixed wires left the detailed router no access to some of the new
+  cells' pins, so the ECO lets it move the wires beside the patch. Routing the changed nets in a
+  scratch session with the held nets as special wires, and splicing the result in, was not tried.
+- The ECO's Vt steps move some base cells one Vt faster (0 to 43 cells), so the cell leakage after
+  the ECO is above release 1.3's (37.41 against 32.6 uW at TT for ``tau_eco1``).
+- Before commit 561802d, the chain insertion moved a repeater of a scan hop whose input net also
+  fed logic, which changed 47 register inputs in lane 0 of ``tau_eco1`` (run 49). The ECO now
+  checks every pin with a signature of the patched netlist on the final layout, and stops if one
+  differs; the sign-off equivalence and rtl checks are the proof.
 - Of the release 1.3 survivors, the frame-cycle comparison's stuck bit cannot change its result,
   since 10 is even and clearing bit 0 never changes ``next_cycle >= 10`` (shown by a satisfiability
   proof over all 32 values). Lane 0's sum-stage flag set out of reset is reloaded before the
   accumulate stage reads it, so by reasoning it changes no output. Both mutants, applied to a
   single lane, passed all twelve bench runs at three and four lanes. Neither gets a test.
-- The mutant draw of the patched bench picked no mutant in the read-back logic. Planted faults
-  in a copy (a mark kept through either reset, a read-back ahead of the layer 1 reads, a wrong
-  decode) each failed the bench. The reset terms of the two marks are redundant, since the read
-  is already held off in either reset, so a mutant that drops them would survive.
+- Of the read-back logic, the mutant draw of the sign-off run on ``tau_eco1`` (run 54) picked one
+  mutant, the decoded window stuck at 1 in the read data selection, which the bench caught; the 1.3
+  survivor of the frame-cycle comparison survived again, as argued above. Faults planted in
+  a copy (a mark kept through either reset, a read-back ahead of the layer 1 reads, a wrong decode)
+  each failed the bench; those tries have no run record. A wrong reset value of the decoded window's
+  flop would not be seen by the bench: the flop then differs from the decode of the captured address
+  only before the first request after a reset, when no request reads it. The reset terms of the two
+  marks are redundant, since the read is already held off in either reset, so a mutant that drops
+  them would survive.
 - The csr reset sweep of the readback run moves the reset's entry into the clk half one core cycle
   at a time, but not its phase against clk_csr.
 

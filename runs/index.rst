@@ -13,6 +13,10 @@ written. Setup slack is at SS in the functional mode, hold slack at FF, both fro
 timing with 5% derates and 20 ps of uncertainty. Overflow is the count of global-route edges over
 their adjusted capacity. Area is the standard cell area after the last stage reached.
 
+The ECO runs from run 45 route incrementally, so overflow does not apply, and their area is the
+sign-off's cell area where a sign-off ran. Where a row holds three figures divided by slashes,
+they are ``tau``, ``tau_1600`` and ``tau_l4``, or their ECO configurations, in that order.
+
 .. list-table::
    :header-rows: 1
 
@@ -461,3 +465,153 @@ their adjusted capacity. Area is the standard cell area after the last stage rea
      - 0
      - 13,071
      - r18_release
+   * - 45
+     - first RTL patch of ECO 1 (not committed), all three
+     - final layouts, trials of the ECO scripts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_eco1
+   * - 46
+     - 3e6034f, ``tau_eco1``
+     - final layout; equivalence without an answer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r19_eco1
+   * - 47
+     - 3e6034f, ``tau_1600_eco1``
+     - sign-off (``--record``), SIGNOFF FAIL: frozen,
+       slack, faults
+     - -41.1
+     - n/a
+     - +6.6
+     - n/a
+     - 0
+     - 12,954 (sign-off)
+     - r19_eco1
+   * - 48
+     - 3e6034f, ``tau_l4_eco1``
+     - final layout; chain balance failed, sign-off ended
+       by the memory limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r19_eco1
+   * - 49
+     - 6effecd, ``tau_eco1``
+     - sign-off not finished: rtl, equiv and gatesim fail
+     - +3.8
+     - n/a
+     - +2.0
+     - n/a
+     - 0
+     - n/a
+     - r19_eco1
+   * - 50
+     - 04a715b with the chain change of 572784d,
+       ``tau_l4_eco1``
+     - sign-off ended by the memory limit; own checks pass
+     - +3.2
+     - n/a
+     - +4.9
+     - n/a
+     - 0
+     - n/a
+     - r19_eco1
+   * - 51
+     - 134b904 (release 1.3), ``tau``, ``tau_1600``,
+       ``tau_l4``
+     - flows rebuilt, pictures and views
+     - +7.2 / +6.3 / +10.2
+     - 0
+     - +3.1 / +7.7 / +5.0
+     - n/a
+     - 0
+     - n/a
+     - r20_eco1_signoff
+   * - 52
+     - 561802d, the three ECO configurations
+     - final layouts, equivalence proved
+     - +6.2 / -15.7 / +3.2
+     - 0 / -30.3 / 0
+     - +2.6 / +7.2 / +4.9
+     - n/a
+     - 0
+     - n/a
+     - r20_eco1_signoff
+   * - 53
+     - 1c53ef8 (window decode captured), the three ECO
+       configurations
+     - final layouts
+     - +7.2 / +4.3 / +4.5
+     - 0
+     - +2.7 / +5.2 / +4.9
+     - n/a
+     - 0
+     - n/a
+     - r20_eco1_signoff
+   * - 54
+     - 8da9810, ``tau_eco1``
+     - sign-off from a clean checkout (``--record``),
+       SIGNOFF PASS
+     - +7.2
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 12,836 (sign-off)
+     - r20_eco1_signoff
+   * - 55
+     - 8da9810, ``tau_1600_eco1``
+     - sign-off from a clean checkout (``--record``),
+       SIGNOFF PASS; scan shift failed
+     - +4.3
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - n/a
+     - r20_eco1_signoff
+   * - 56
+     - 8da9810, ``tau_l4_eco1``
+     - sign-off from a clean checkout (``--record``),
+       SIGNOFF PASS
+     - +4.5
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 16,224 (sign-off)
+     - r20_eco1_signoff
+   * - 57
+     - 335ef1c (even inverter counts at the chain cut),
+       the three ECO configurations
+     - final layouts, equivalence, scan shift
+     - +7.2 / +2.7 / +4.5
+     - 0
+     - +2.7 / +5.4 / +4.9
+     - n/a
+     - 0
+     - n/a
+     - r20_eco1_signoff
+   * - 58
+     - 335ef1c, ``tau_1600_eco1``
+     - sign-off from a clean checkout (``--record``),
+       SIGNOFF PASS
+     - +2.7
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 12,949 (sign-off)
+     - r20_eco1_signoff

@@ -236,3 +236,6 @@ Open
 - No run rebuilt a base from a clean checkout, so the byte-for-byte rebuild of release 1.3 is not
   shown for the ECO configurations. The views other than the abstract, the release runs and
   release 1.4 were not made.
+
+The items above were taken up in record "Runs 51 to 58: ECO 1 sign-off", where each ECO
+configuration ends in SIGNOFF PASS.
