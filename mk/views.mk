@@ -125,7 +125,7 @@ views-check: views-check-abstract views-check-timing views-check-gds views-check
 
 # Outline, pins, grid shapes, clocks and timing of the database itself
 $(VIEWS_FACTS): $(VIEWS_ODB) $(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef $(VIEWS_FUNC_SDC) \
-                $(PROJECT_ROOT)/scripts/views_database.tcl
+                $(PROJECT_ROOT)/scripts/views_database.tcl $(PROJECT_ROOT)/scripts/views_worst.tcl
 	mkdir -p $(VIEWS_CHECK)
 	$(VIEWS_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/views_database.tcl RUN_LOG_NAME_STEM=views_database \
 	    VIEWS_FACTS=$@ VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_CELL)_slow.spef VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) > /dev/null \

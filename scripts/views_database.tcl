@@ -58,13 +58,14 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_FUNC_SDC)
 
-foreach {check side} {setup -max hold -min} {
-    with_output_to_variable report {report_worst_slack $side -digits 3}
-    if {![regexp {worst slack \S+ (-?[0-9.]+)} $report -> slack]} {
-        puts "views_database: FAIL no worst $check slack in: $report"
+source $::env(PROJECT_ROOT)/scripts/views_worst.tcl
+foreach {check delay} {setup max hold min} {
+    set slack [views_worst_inside $delay]
+    if {$slack eq ""} {
+        puts "views_database: FAIL no timed $check path ends inside the block"
         exit 1
     }
-    lappend facts "slack $check $slack"
+    lappend facts "slack $check [format %.3f $slack]"
 }
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -55,8 +55,12 @@ puts "views_timing: netlist $views/$cell.v, parasitics ${cell}_slow.spef, constr
 set failures 0
 puts ""
 puts [format "%-22s %10s %10s %10s" "Worst slack at SS" Database Views Difference]
+source [file join [file dirname [info script]] views_worst.tcl]
 foreach {check side} {setup max hold min} {
-    set views_slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set views_slack [views_worst_inside $side]
+    if {$views_slack eq ""} {
+        stop "no timed $check path ends inside the block in the views"
+    }
     set database_slack [dict get $database worst $check]
     set difference [expr {$views_slack - $database_slack}]
     puts [format "%-22s %10.3f %10.3f %10.3f" $check $database_slack $views_slack $difference]
@@ -124,5 +128,5 @@ if {$failures} {
     puts "views_timing: FAIL"
     exit 1
 }
-puts "views_timing: PASS worst setup and hold slack within $tolerance ps of the database's,"
+puts "views_timing: PASS worst setup and hold slack, output ports aside, within $tolerance ps of the database's,"
 puts "views_timing: PASS no port path better than the database's by more than $tolerance ps"
