@@ -852,15 +852,21 @@ ECO 1 (release 1.4) adds WEIGHT_MEM at word addresses 0x0800 to 0x09FF and revis
 [15:8] of ID (tau interface, sections WEIGHT_MEM and ID). It is made on the routed layouts of
 release 1.3 of all three configurations, as ``tau_eco1``, ``tau_1600_eco1`` and ``tau_l4_eco1``,
 and keeps their outline, pins and pin order. No port is added or removed, and the views keep the
-cell names of their base (tau, and tau_l4 for the derivative), so a chip that holds release 1.3
-takes release 1.4 in its place. The register port's timing arcs keep their form: csr_rdata still
-leaves the csr_rdata register on clk_csr, and only the clk-side paths behind the held read data
-changed.
+cell names of their base (tau for ``tau_eco1`` and ``tau_1600_eco1``, tau_l4 for
+``tau_l4_eco1``), so a chip that holds release 1.3 takes release 1.4 in its place.
 
-A chip library tells the two releases apart by the build's record and the views' dates, and
-software reads ID: revision 0 is release 1.3 and revision 1 is ECO 1. In release 1.3 the WEIGHT_MEM
-addresses read 0.
+The register port's timing arcs keep their form: csr_rdata still leaves the csr_rdata register on
+clk_csr, the csr inputs still end at their port registers, and only clk-side paths behind the
+bridge changed (the held read data, its clock gate's enable and the captured request). The port
+windows and budgets of the views are those of release 1.3.
 
-The abstract (LEF) of each ECO configuration is to be compared with its base's release 1.3
-abstract by ``make lef-compare``. That comparison, the views and their read-back were not run for
-the ECO configurations in the runs of record "Runs 45 to 50: ECO 1".
+The abstract of each ECO configuration is byte for byte its base's release 1.3 abstract, and ``make
+lef-compare`` passed on each against it (release runs 59 to 61, record "Runs 59 to 61: release
+1.4"). The views carry the cell names above; the Liberty files and libraries are named after the
+configuration (tau_eco1_slow.lib with library tau_eco1_slow, tau_1600_eco1_*.lib and
+tau_l4_eco1_*.lib), as those of release 1.3 were named after theirs.
+
+A chip library tells the two releases apart by the release record and the views' dates, since the
+cell names and the abstract are the same, and software reads ID: revision 0 is release 1.3 and
+revision 1 is ECO 1. In release 1.3 the WEIGHT_MEM addresses read 0, and a write to them is
+ignored in both.

@@ -1273,9 +1273,9 @@ ECO 1
   the flow's timing (run 57), the thinnest of the patch's own paths, with 43 base cells on those
   paths one Vt faster.
 - The ECO's detailed route also rerouted 481 to 535 nets of the base whose pins did not change.
-  Holding all other nets as fixed wires left the detailed router no access to some of the new
-  cells' pins, so the ECO lets it move the wires beside the patch. Routing the changed nets in a
-  scratch session with the held nets as special wires, and splicing the result in, was not tried.
+  Holding all other nets as fixed wires left the detailed router no access to some of the new cells'
+  pins, so the ECO lets it move the wires beside the patch. Routing the changed nets in a separate
+  router session with the held nets as special wires, and splicing the result in, was not tried.
 - The ECO's Vt steps move some base cells one Vt faster (0 to 43 cells), so the cell leakage after
   the ECO is above release 1.3's (37.41 against 32.6 uW at TT for ``tau_eco1``).
 - Before commit 561802d, the chain insertion moved a repeater of a scan hop whose input net also

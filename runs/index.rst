@@ -615,3 +615,36 @@ they are ``tau``, ``tau_1600`` and ``tau_l4``, or their ECO configurations, in t
      - 0
      - 12,949 (sign-off)
      - r20_eco1_signoff
+   * - 59
+     - 4e2b1dd (release 1.4), ``tau_eco1``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +7.2
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 12,836 (sign-off)
+     - r21_release
+   * - 60
+     - 4e2b1dd (release 1.4), ``tau_1600_eco1``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +2.7
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 12,949 (sign-off)
+     - r21_release
+   * - 61
+     - 4e2b1dd (release 1.4), ``tau_l4_eco1``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +4.5
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 16,224 (sign-off)
+     - r21_release
