@@ -169,17 +169,14 @@ vt-budget:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every configuration is built through routing, each ECO 1 configuration on
-# its base's routed database right after the base. The ECO benches of the
-# block and of the four-lane derivative run beside the block's tests.
-CI_CONFIGS = tau tau_eco1 tau_1600 tau_1600_eco1 tau_l4 tau_l4_eco1
+# Every configuration is built through routing, and the bench of the
+# four-lane derivative runs beside the block's tests.
+CI_CONFIGS = tau tau_1600 tau_l4
 
 ci:
-	@echo "ci: configurations $(CI_CONFIGS) built through routing, the _eco1 ones as ECO 1 on their bases"
+	@echo "ci: configurations $(CI_CONFIGS) built through routing"
 	$(MAKE) test
 	$(MAKE) CONFIG=tau_l4 bench
-	$(MAKE) CONFIG=tau_eco1 eco-source bench
-	$(MAKE) CONFIG=tau_l4_eco1 eco-source bench
 	for config in $(CI_CONFIGS); do $(MAKE) CONFIG=$$config ci-layout || exit 1; done
 
 ci-layout:

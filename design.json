@@ -26,6 +26,7 @@
     "rtl/tau_result_out.sv",
     "rtl/tau_result_queue.sv",
     "rtl/tau_result_writer.sv",
+    "rtl/tau_revision.sv",
     "rtl/tau_scheduler.sv",
     "rtl/tau_sram_256x128.sv",
     "rtl/tau_sram_64x256.sv",
@@ -81,7 +82,8 @@
       "+test=csr_reset",
       "+test=reset_phase",
       "+test=tlast",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=readback"
     ]
   },
   "spec": "doc/spec.rst",

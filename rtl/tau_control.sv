@@ -53,6 +53,12 @@ module tau_control #(
   logic         load_request;
   logic         load_model;
   logic         load_done;
+  logic         request_wmem;
+  logic         readback_request;
+  logic [5:0]   readback_address;
+  logic [2:0]   readback_slice;
+  logic         readback_valid;
+  logic [31:0]  readback_data;
   logic [1:0]   busy;
 
   tau_csr_bridge u_bridge (
@@ -73,6 +79,7 @@ module tau_control #(
     .request_write   (request_write),
     .request_address (request_address),
     .request_data    (request_data),
+    .request_wmem    (request_wmem),
     .request_done    (request_done),
     .request_rdata   (request_rdata)
   );
@@ -87,6 +94,7 @@ module tau_control #(
     .request_write    (request_write),
     .request_address  (request_address),
     .request_data     (request_data),
+    .request_wmem     (request_wmem),
     .request_done     (request_done),
     .request_rdata    (request_rdata),
     .commit_request   (commit_request),
@@ -96,6 +104,11 @@ module tau_control #(
     .load_request     (load_request),
     .load_model       (load_model),
     .load_done        (load_done),
+    .readback_request (readback_request),
+    .readback_address (readback_address),
+    .readback_slice   (readback_slice),
+    .readback_valid   (readback_valid),
+    .readback_data    (readback_data),
     .busy             (busy),
     .model_ready      (model_ready),
     .hist_tlast_error (hist_tlast_error),
@@ -118,6 +131,11 @@ module tau_control #(
     .load_request     (load_request),
     .load_model       (load_model),
     .load_done        (load_done),
+    .readback_request (readback_request),
+    .readback_address (readback_address),
+    .readback_slice   (readback_slice),
+    .readback_valid   (readback_valid),
+    .readback_data    (readback_data),
     .params0          (params0),
     .params1          (params1),
     .user_start       (user_start),

@@ -23,6 +23,7 @@ module tau_csr_bridge (
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [31:0] request_data,
+  output logic        request_wmem,
   input  logic        request_done,
   input  logic [31:0] request_rdata
 );
@@ -214,7 +215,9 @@ module tau_csr_bridge (
     end
   end
 
-  // Captured request, taken once at the request edge
+  // Captured request, taken once at the request edge. The decode of the
+  // weight memory's window is captured with the address, which it always
+  // matches, so that the core's response logic does not wait on it.
   tau_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture),
@@ -228,10 +231,12 @@ module tau_csr_bridge (
       request_write   <= 1'b0;
       request_address <= '0;
       request_data    <= '0;
+      request_wmem    <= 1'b0;
     end else begin
       request_write   <= hold_write_q;
       request_address <= hold_address_q;
       request_data    <= hold_data_q;
+      request_wmem    <= hold_address_q[15:9] == tau_pkg::ADDR_WEIGHT_MEM[15:9];
     end
   end
 

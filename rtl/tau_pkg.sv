@@ -25,6 +25,8 @@ package tau_pkg;
   localparam logic [15:0] ADDR_ID          = 16'h0201;
   localparam logic [15:0] ADDR_STATUS      = 16'h0202;
   localparam logic [15:0] ADDR_ERROR_CLEAR = 16'h0203;
+  localparam logic [15:0] ADDR_WEIGHT_MEM  = 16'h0800;
+  localparam logic [7:0]  ID_REVISION      = 8'd1;
 
   // Register set of one model, loaded from words 16 and 17
   typedef struct packed {

@@ -14,6 +14,7 @@ module tau_regs #(
   input  logic         request_write,
   input  logic [15:0]  request_address,
   input  logic [31:0]  request_data,
+  input  logic         request_wmem,
   output logic         request_done,
   output logic [31:0]  request_rdata,
 
@@ -24,6 +25,11 @@ module tau_regs #(
   output logic         load_request,
   output logic         load_model,
   input  logic         load_done,
+  output logic         readback_request,
+  output logic [5:0]   readback_address,
+  output logic [2:0]   readback_slice,
+  input  logic         readback_valid,
+  input  logic [31:0]  readback_data,
   input  logic [1:0]   busy,
 
   output logic [1:0]   model_ready,
@@ -38,20 +44,24 @@ module tau_regs #(
   // ==========================================================================
 
   logic       is_weight;
+  logic       is_weight_memory;
   logic       is_model_ctrl;
   logic       is_id;
   logic       is_status;
   logic       is_error_clear;
   logic [2:0] slice;
   logic       commit_model;
+  logic [7:0] id_revision;
 
-  assign is_weight      = request_address[15:9] == 7'd0;
-  assign is_model_ctrl  = request_address == ADDR_MODEL_CTRL;
-  assign is_id          = request_address == ADDR_ID;
-  assign is_status      = request_address == ADDR_STATUS;
-  assign is_error_clear = request_address == ADDR_ERROR_CLEAR;
-  assign slice          = request_address[2:0];
-  assign commit_model   = request_address[8];
+  // The bridge decodes the weight memory's window as it captures the request.
+  assign is_weight        = request_address[15:9] == 7'd0;
+  assign is_weight_memory = request_wmem;
+  assign is_model_ctrl    = request_address == ADDR_MODEL_CTRL;
+  assign is_id            = request_address == ADDR_ID;
+  assign is_status        = request_address == ADDR_STATUS;
+  assign is_error_clear   = request_address == ADDR_ERROR_CLEAR;
+  assign slice            = request_address[2:0];
+  assign commit_model     = request_address[8];
 
   // ==========================================================================
   // Request sequencing
@@ -63,6 +73,7 @@ module tau_regs #(
   logic       commit_write;
   logic       commit_refused;
   logic       control_write;
+  logic       readback;
   logic [1:0] load_refused;
   logic [1:0] load_todo_q;
   logic [1:0] ready_q;
@@ -75,12 +86,16 @@ module tau_regs #(
   assign commit_write   = request_write & is_weight & (slice == 3'd7);
   assign commit_refused = ready_q[commit_model] | busy[commit_model];
   assign control_write  = request_write & is_model_ctrl;
+  assign readback       = ~request_write & is_weight_memory;
   assign load_refused   = request_data[1:0] & ~ready_q & busy;
 
   // A commit and a model load take a first cycle for their checks, then run
-  // against the weight memory. Every other access ends in its first cycle.
+  // against the weight memory. A read-back ends when its data is valid.
+  // Every other access ends in its first cycle.
   always_comb begin
-    if (!started_q) begin
+    if (readback) begin
+      request_done = request_valid & readback_valid;
+    end else if (!started_q) begin
       request_done = request_valid & ~(commit_write & ~commit_refused) & ~control_write;
     end else if (commit_write) begin
       request_done = request_valid & commit_done;
@@ -104,6 +119,11 @@ module tau_regs #(
   assign commit_address = {commit_model, request_address[7:3]};
   assign load_request   = request_valid & started_q & control_write & (load_todo_q != 2'b00);
   assign load_model     = ~load_todo_q[0];
+
+  // Weight memory read-back, from the first cycle of the request
+  assign readback_request = request_valid & readback;
+  assign readback_address = request_address[8:3];
+  assign readback_slice   = slice;
 
   // ==========================================================================
   // Model ready bits
@@ -174,14 +194,24 @@ module tau_regs #(
   // Read data
   // ==========================================================================
 
+  // The ID revision comes from tie cells that a metal-only fix can rewire
+  tau_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (id_revision)
+  );
+
   always_comb begin
     request_rdata = '0;
     if (is_weight) begin
       request_rdata = staging[32*slice +: 32];
+    end else if (is_weight_memory) begin
+      request_rdata = readback_data;
     end else if (is_model_ctrl) begin
       request_rdata[1:0] = ready_q;
     end else if (is_id) begin
-      request_rdata[7:0] = 8'(LANES);
+      request_rdata[7:0]  = 8'(LANES);
+      request_rdata[15:8] = id_revision;
     end else if (is_status) begin
       request_rdata[2:0] = error_q;
       request_rdata[9:8] = busy;

@@ -21,6 +21,11 @@ module tau_weight_store (
   input  logic                   load_request,
   input  logic                   load_model,
   output logic                   load_done,
+  input  logic                   readback_request,
+  input  logic [5:0]             readback_address,
+  input  logic [2:0]             readback_slice,
+  output logic                   readback_valid,
+  output logic [31:0]            readback_data,
 
   output tau_pkg::model_params_t params0,
   output tau_pkg::model_params_t params1,
@@ -89,12 +94,33 @@ module tau_weight_store (
   logic [1:0] load_step_q;
   logic       load_read;
   logic       commit_write;
+  logic       readback_read;
+  logic       readback_read_q;
+  logic       readback_valid_q;
   logic       bias_capture;
   logic       layer2_capture;
 
   assign port_free    = ~layer1_read_q & ~rst_core;
   assign commit_write = commit_request & port_free;
   assign commit_done  = commit_write;
+
+  // Read-back
+  // The marks of the macro read and of the registered slice are cleared by
+  // both resets, so a read cut by a reset is made again after it rather than
+  // taking the data of an idle cycle.
+  assign readback_read = readback_request & port_free & ~readback_read_q & ~readback_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_core || rst_bridge) begin
+      readback_read_q  <= 1'b0;
+      readback_valid_q <= 1'b0;
+    end else begin
+      readback_read_q  <= readback_read;
+      readback_valid_q <= readback_read_q;
+    end
+  end
+
+  assign readback_valid = readback_valid_q;
 
   // Load steps: 0 reads word 16, 1 takes word 16 and reads word 17 when the
   // port is free, 2 waits to read word 17, 3 takes word 17.
@@ -143,13 +169,15 @@ module tau_weight_store (
   logic [5:0]   memory_address;
   logic [255:0] read_data;
 
-  assign memory_enable = layer1_read_q | commit_write | load_read;
+  assign memory_enable = layer1_read_q | commit_write | load_read | readback_read;
 
   always_comb begin
     if (layer1_read_q) begin
       memory_address = {layer1_model_q, 1'b0, layer1_word_q};
     end else if (commit_request) begin
       memory_address = commit_address;
+    end else if (readback_request) begin
+      memory_address = readback_address;
     end else begin
       memory_address = {load_model, (load_step_q == 2'd0) ? 5'(WORD_BIAS1) : 5'(WORD_LAYER2)};
     end
@@ -163,6 +191,14 @@ module tau_weight_store (
     .write_data (commit_data),
     .read_data  (read_data)
   );
+
+  // The slice is registered beside the macro, because the macro's late read
+  // data leaves no time for the selection and the way to the register port
+  // in one cycle. It holds data only, so it has no reset and takes every
+  // cycle's read data.
+  always_ff @(posedge clk) begin
+    readback_data <= read_data[32*readback_slice +: 32];
+  end
 
   // ==========================================================================
   // Weight broadcast

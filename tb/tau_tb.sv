@@ -21,6 +21,10 @@ module tau_tb;
   localparam int PRINTED_ERRORS = 20;
   localparam int CASE_LINES     = 1 << 18;
 
+  // Weight memory read-back and ID revision
+  localparam logic [15:0] ADDR_WEIGHT_MEMORY = 16'h0800;
+  localparam logic [7:0]  REVISION           = 8'd1;
+
   // Constant loops of the reference model and the generators carry
   // unroll_disable. Unrolled, they made the bench take minutes longer to compile,
   // and every gate-level and mutant run compiles it again.
@@ -134,6 +138,7 @@ module tau_tb;
   longint      watchdog_ns    = 200000;
   int          errors         = 0;
   int          lanes          = 0;
+  logic [31:0] id_expected    = '0;
   longint      cycle          = 0;
   longint      csr_cycle      = 0;
   logic [63:0] random_state [4];
@@ -160,6 +165,9 @@ module tau_tb;
 
   // +csr_trace prints every register acknowledge
   bit csr_trace = 1'b0;
+
+  // +readbacks=0 runs the workload without read-backs in flight
+  int workload_readbacks = 1;
 
   function automatic void finish_run();
     if (errors == 0) begin
@@ -792,6 +800,20 @@ module tau_tb;
     return 16'(model * 256 + word * 8 + slice);
   endfunction
 
+  function automatic logic [15:0] weight_memory_address(int model, int word, int slice);
+    return ADDR_WEIGHT_MEMORY | weight_address(model, word, slice);
+  endfunction
+
+  // Slice of a word as the last load of its model wrote it
+  function automatic logic [31:0] stored_slice(int model, int word, int slice);
+    return version_words[model_version[model]][word][32 * slice +: 32];
+  endfunction
+
+  task automatic readback_expect(input int model, input int word, input int slice, input string what);
+    csr_expect(weight_memory_address(model, word, slice), stored_slice(model, word, slice), 32'hffff_ffff,
+               $sformatf("%s, model %0d word %0d slice %0d", what, model, word, slice));
+  endtask
+
   // Load as software does: clear ready, wait for busy to fall, write the words
   // slice by slice, then set ready. Words 18 to 31 are unused and skipped
   // unless asked for.
@@ -1006,7 +1028,8 @@ module tau_tb;
 
     csr_read(ADDR_ID, value);
     lanes = int'(value[7:0]);
-    if (value[31:8] !== '0 || lanes < 2 || lanes > 5)
+    id_expected = {16'h0, REVISION, value[7:0]};
+    if (value[31:16] !== '0 || value[15:8] !== REVISION || lanes < 2 || lanes > 5)
       fail($sformatf("ID reads %h", value));
     $display("LANES %0d", lanes);
     csr_expect(ADDR_MODEL_CTRL, 32'h0, 32'hffff_ffff, "MODEL_CTRL after reset");
@@ -1051,6 +1074,7 @@ module tau_tb;
     void'($value$plusargs("dump_user=%d", dump_user));
     csr_trace = $test$plusargs("csr_trace");
     void'($value$plusargs("printed_errors=%d", printed_errors));
+    void'($value$plusargs("readbacks=%d", workload_readbacks));
     /*verilator unroll_disable*/
     for (int s = 0; s < 4; s++)
       random_state[s] = {32'(seed) ^ 32'h9e37_79b9, 32'(s + 1) * 32'h85eb_ca6b} | 64'h1;
@@ -1093,6 +1117,7 @@ module tau_tb;
       "reset_phase": test_reset_phase();
       "tlast":       test_tlast();
       "vectors":     test_vectors();
+      "readback":    test_readback();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -86,7 +86,7 @@ proc simulate { name list extra } {
 # Sources
 # ----------------------------------------------------------------------------
 
-set bench [list $root/tests/reset/icg_model.sv $root/tests/reset/reset_tb.sv]
+set bench [list $root/tests/reset/icg_model.sv $root/tests/reset/tie_models.sv $root/tests/reset/reset_tb.sv]
 set macros [lsort [glob -directory $root/sim/macros *.sv]]
 # -rtl names another copy of the RTL, such as an ECO's patched one
 set rtl_dir [dict get $options -rtl]

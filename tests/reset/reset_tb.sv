@@ -228,10 +228,8 @@ module reset_tb;
 
     // Access in the first clk_csr cycle after the reset. The lane count is
     // not known to a netlist run, so only its range is checked. The revision
-    // field is 0 unless +id_revision gives it.
-    if (!$value$plusargs("id_revision=%d", id_revision)) begin
-      id_revision = 0;
-    end
+    // is the RTL's.
+    id_revision = int'(ID_REVISION);
     csr_read(ADDR_ID, CSR_FIRST_BOUND, identification);
     if ($isunknown(identification) || identification[7:0] < 2 || identification[7:0] > 5
         || identification[15:8] != 8'(id_revision) || identification[31:16] != 16'd0) begin
