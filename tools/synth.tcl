@@ -58,6 +58,14 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The tie cells of the ID revision and their nets stay as the RTL places
+# them, so that a fix in metal alone can rewire a bit of the revision.
+set revision_ties [get_cells -hierarchical *u_revision*u_tie]
+if {[llength $revision_ties] != 8} {
+    error "synth: [llength $revision_ties] revision tie cells found, expected 8"
+}
+set_dont_touch $revision_ties
+
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
