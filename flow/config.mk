@@ -63,7 +63,7 @@ export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 export DIE_AREA  = 0 0 271.782 181.17
 export CORE_AREA = 3.24 2.16 268.542 179.01
 
-export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/footprint.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
@@ -81,6 +81,15 @@ export SCAN_INSERT ?= 1
 export PLACE_DENSITY           = 0.72
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/detail_place_post.tcl
+
+# Spare cell groups on a 27 um grid. Each grid point moves to the nearest
+# spot with a 12 um square clear of macros, so the 14 um channels of the
+# north row take no group and the row's free east end does. On a 30 um grid
+# (run 62) the east strip and the lane cells above the result macro of tau
+# stood 33 to 38 um from a group, over the 30 um bound of the spare report.
+export SPARE_PREFIX = spare_
+export SPARE_PITCH  = 27
+export SPARE_CLEAR  = 12
 
 # LANE_REGIONS = 1 puts the lanes in placement regions of the type that
 # LANE_REGION_TYPE names, in the shape that LANE_REGION_SHAPE names: a

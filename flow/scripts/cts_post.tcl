@@ -7,6 +7,22 @@ source $::env(PROJECT_ROOT)/flow/scripts/clock_report.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# The spare flops were only fixed in place, since the tree builder stops at
+# a kept flop. With the tree built they are kept like the spare gates.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne "" ? $::env(SPARE_PREFIX) : "spare_"}]
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]] && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+utl::info FLW 968 "$spare_flops spare flops kept after the tree"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 

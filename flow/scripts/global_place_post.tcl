@@ -17,3 +17,6 @@ if {[file exists $scan_stitch]} {
 } else {
     utl::warn FLW 923 "scan chains not stitched: $scan_stitch is missing and SCAN_INSERT is 0"
 }
+
+# Spare cells, after the stitch so that no chain meets them
+source $::env(PROJECT_ROOT)/flow/scripts/spare_cells.tcl

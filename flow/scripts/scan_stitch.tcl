@@ -283,8 +283,16 @@ set db [ord::get_db]
 set flops_by_clock [dict create]
 set unknown_clock {}
 set plain_flops {}
+# Spare cells (SPARE_PREFIX, spare_ by default) join no chain. The flow
+# creates them after the stitch, so none should be found here.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) != "" ? $::env(SPARE_PREFIX) : "spare_"}]
+set spare_count 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if { [string match "${spare_prefix}*" [$inst getName]] } {
+    incr spare_count
+    continue
+  }
   if { [regexp {^(DFF|DHL|DLL|SDFL)} $master_name] } {
     lappend plain_flops [$inst getName]
     continue
@@ -575,6 +583,7 @@ puts [format "scan_stitch: %d synchronizer pairs kept together, %d new QN nets" 
 puts [format "scan_stitch: chain wire about %.0f um between flops" [expr {$wire_total / double([$block getDbUnitsPerMicron])}]]
 puts "scan_stitch: scan_en drives $scan_en_loads loads through $buffer_count buffers in $levels levels, [llength $old_cells] cells replaced"
 puts "scan_stitch: chains written to $chains_file"
+puts "scan_stitch: $spare_count spare cells passed over"
 
 # Supply pins of the new cells
 global_connect
