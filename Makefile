@@ -10,13 +10,15 @@ include mk/configs.mk
 include mk/eco.mk
 include tools/tools.mk
 include tools/equiv.mk
+include tools/fold.mk
 include mk/own_checks.mk
+include mk/spares.mk
 include mk/views.mk
 include mk/eco_layout.mk
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
-.PHONY: test bench flow early layout-check routed-check flow-gate lane-spread lane-spread-negative lane-trial unit-report \
+.PHONY: test bench flow early layout-check layout-check-negative layout-check-final routed-check flow-gate lane-spread lane-spread-negative lane-trial unit-report \
         clock-check scan-shift scan-shift-negative \
         path-report hold-terms setup-terms vt-budget ci ci-layout signoff clean
 
@@ -58,6 +60,19 @@ early:
 layout-check:
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
 	LAYOUT_CHAINS=$(PLACED_CHAINS) \
+	    openroad -exit -no_init scripts/check_layout.tcl
+
+# The placed layout with the result macro turned, a result pin moved west
+# and a chain cut in memory, which the check must catch, spares passed over
+layout-check-negative:
+	LAYOUT_BREAK=1 LAYOUT_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
+	LAYOUT_CHAINS=$(PLACED_CHAINS) \
+	    openroad -exit -no_init scripts/check_layout.tcl
+
+# The same checks on the final layout, with the chains as the tree reordered them
+layout-check-final:
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
+	LAYOUT_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	    openroad -exit -no_init scripts/check_layout.tcl
 
 routed-check:
@@ -183,6 +198,8 @@ ci-layout:
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) layout-check
+	$(MAKE) layout-check-final
+	$(MAKE) spare-report
 	$(MAKE) routed-check
 	$(MAKE) flow-gate
 	$(MAKE) clock-check
@@ -194,8 +211,9 @@ ci-layout:
 
 # SIGNOFF_ARGS can add --release or --record. After the sign-off run come the
 # project's own checks: clock windows, scan shift, reset simulation, Vt mix and
-# leakage, utilization, the layout check, the routed-database check and the
-# flow's results against the open list.
+# leakage, utilization, the layout check of the placed and final layouts, the
+# spare report, the routed-database check and the flow's results against the
+# open list.
 SIGNOFF_ARGS ?= -j 6
 
 # An ECO configuration rebuilds its base through the final layout first, then
@@ -214,6 +232,8 @@ endif
 	$(MAKE) scan-shift
 	$(MAKE) own-checks
 	$(MAKE) layout-check
+	$(MAKE) layout-check-final
+	$(MAKE) spare-report
 	$(MAKE) routed-check
 	$(MAKE) flow-gate
 

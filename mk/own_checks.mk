@@ -22,7 +22,7 @@ SYNTH_NETLIST    ?= $(SYNTHESIS_NETLIST)
 
 own-checks: reset-sim vt-mix leakage-before utilization utilization-final
 
-own-negative: reset-sim-negative vt-mix-negative utilization-negative
+own-negative: reset-sim-negative vt-mix-negative utilization-negative spare-report-negative
 
 # ----------------------------------------------------------------------------
 # Reset from unknown and random states

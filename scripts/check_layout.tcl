@@ -14,7 +14,7 @@ set failures 0
 set failed_items {}
 proc report { status item detail } {
   global failures failed_items
-  if { $status != "PASS" } {
+  if { $status ni {PASS INFO} } {
     incr failures
     lappend failed_items $item
   }
@@ -26,6 +26,10 @@ proc setting { name default } {
     return $::env($name)
   }
   return $default
+}
+
+proc is_spare { inst } {
+  return [string match "[setting SPARE_PREFIX spare_]*" [$inst getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -120,6 +124,7 @@ if { $break_run } {
   }
   set seen 0
   foreach inst [$block getInsts] {
+    if { [is_spare $inst] } continue
     if { [regexp {^SDFH} [[$inst getMaster] getName]] && [incr seen] == 100 } {
       [$inst findITerm SI] disconnect
       puts "check_layout: damage: SI of [$inst getName] disconnected"
@@ -501,7 +506,12 @@ dict for {index wanted_clock} $chain_clocks {
 
 set scan_flops 0
 set loose {}
+set spares [dict create]
 foreach inst [$block getInsts] {
+  if { [is_spare $inst] } {
+    dict incr spares [[$inst getMaster] getName]
+    continue
+  }
   if { [is_scan_flop $inst] } {
     incr scan_flops
     if { ![dict exists $on_chain [$inst getName]] } {
@@ -520,6 +530,9 @@ if { [llength $clock_lengths] == 15 } {
 }
 report [expr {[llength $loose] == 0 ? "PASS" : "FAIL"}] chain_cover \
   "[dict size $on_chain] of $scan_flops scan flops on chains[expr {[llength $loose] ? ", off: [join [lrange $loose 0 9] {, }]" : ""}]"
+# Spare cells are passed over by the chain checks and only counted here
+set spare_flops [tcl::mathop::+ 0 {*}[lmap {name count} $spares { expr {[string match SDFH* $name] ? $count : 0} }]]
+report INFO spares "[tcl::mathop::+ 0 {*}[dict values $spares]] spare cells ($spare_flops flops) passed over by the chain checks"
 
 set chain_file [setting LAYOUT_CHAINS ""]
 if { $chain_file != "" } {
