@@ -57,4 +57,14 @@ puts $out $paths
 
 source $::env(PROJECT_ROOT)/flow/scripts/register_groups.tcl
 report_register_groups $out
+
+# ----------------------------------------------------------------------------
+# Named groups
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scripts/timing_groups.tcl
+puts $out "== named groups"
+foreach {name delay corner selection} $::timing_groups slack [group_slacks] {
+    puts $out [format "%-32s %s %-4s %s" $name $delay $corner [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]]
+}
 close $out
