@@ -322,3 +322,9 @@ picture:
 	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(CONFIG)_layout.png LAYOUT_RESOLUTION=0.3 \
 	    LAYOUT_WIRES=0 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 \
 	    $(PROJECT_ROOT)/flow/scripts/layout_image.tcl
+
+# Picture of the final layout with the spare groups and the revision ties
+.PHONY: spare-picture
+spare-picture:
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PROJECT_ROOT)/doc/$(CONFIG)_spares.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $(PROJECT_ROOT)/flow/scripts/spare_image.tcl
