@@ -86,7 +86,7 @@ export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/detail_place_post.
 # spot with a 12 um square clear of macros, so the 14 um channels of the
 # north row take no group and the row's free east end does. On a 30 um grid
 # (run 62) the east strip and the lane cells above the result macro of tau
-# stood 33 to 38 um from a group, over the 30 um bound of the spare report.
+# stood 36 to 38 um from a group, over the 30 um bound of the spare report.
 export SPARE_PREFIX = spare_
 export SPARE_PITCH  = 27
 export SPARE_CLEAR  = 12

@@ -26,8 +26,36 @@ database, runs the equivalence of the routed netlist with the patched RTL, the s
 project's own checks. LEF_REFERENCE named the abstract of release 1.3's configuration that run 51
 wrote from the rebuilt release commit 134b904, and LEF_OTHER the ECO's own.
 
+The runs are listed below. The times are those of the clones' logs: the whole script from the
+clone to the abstract comparison, and the sign-off run alone within it.
+
 .. list-table::
    :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Sign-off jobs
+     - Whole run
+     - Sign-off run
+     - Verdict
+   * - 59
+     - ``tau_eco1``
+     - 4
+     - 55 min
+     - 39 min
+     - SIGNOFF PASS, 31 checks
+   * - 60
+     - ``tau_1600_eco1``
+     - 4
+     - 55 min
+     - 40 min
+     - SIGNOFF PASS, 31 checks
+   * - 61
+     - ``tau_l4_eco1``
+     - 2
+     - 118 min
+     - 99 min
+     - SIGNOFF PASS, 31 checks
 
 Every step of ``make signoff`` exited 0 in the three runs. Nothing was open in any configuration.
 The lock check compared each configuration's limits, the testbench and the test vectors with their
