@@ -14,7 +14,11 @@ include tools/fold.mk
 include mk/own_checks.mk
 include mk/spares.mk
 include mk/views.mk
+# The ECO's rules replace the flow's routed and final databases, so they
+# apply to an ECO configuration alone.
+ifneq ($(ECO_NAME),)
 include mk/eco_layout.mk
+endif
 
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tau/$(FLOW_VARIANT)
 
