@@ -66,8 +66,9 @@ layout-check:
 	LAYOUT_CHAINS=$(PLACED_CHAINS) \
 	    openroad -exit -no_init scripts/check_layout.tcl
 
-# The placed layout with the result macro turned, a result pin moved west
-# and a chain cut in memory, which the check must catch, spares passed over
+# The placed layout with the result macro turned, a result pin moved west,
+# a chain cut and a revision tie taken off its net in memory, which the check
+# must catch, spares passed over
 layout-check-negative:
 	LAYOUT_BREAK=1 LAYOUT_DEF=$(PLACED_DEF) LAYOUT_SETTINGS="$(FLOW_VARIANT_SETTINGS) $(FLOW_CONFIG)" \
 	LAYOUT_CHAINS=$(PLACED_CHAINS) \
@@ -203,6 +204,7 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) layout-check-final
+	$(MAKE) layout-check-negative
 	$(MAKE) spare-report
 	$(MAKE) routed-check
 	$(MAKE) flow-gate

@@ -7,8 +7,9 @@
 #   LAYOUT_DEF=build/.../3_place.def openroad -exit -no_init scripts/check_layout.tcl
 # LAYOUT_SETTINGS names the flow's config.mk, LAYOUT_CHAINS the stitch's
 # chain file. Every failure is printed and the exit status is 1.
-# LAYOUT_BREAK=1 rotates the result macro, moves a result pin west and cuts
-# a chain in memory first, and passes only if those three are caught.
+# LAYOUT_BREAK=1 rotates the result macro, moves a result pin west, cuts a
+# chain and takes a revision tie off its net in memory first, and passes
+# only if those four are caught.
 
 set failures 0
 set failed_items {}
@@ -120,6 +121,14 @@ if { $break_run } {
       $new_pin setPlacementStatus PLACED
       puts "check_layout: damage: [$bterm getName] moved to the west edge"
       break
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match {u_control.u_regs.u_revision.g_bit\\\[1\\\].*u_tie} [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } { $iterm disconnect }
+      }
+      puts "check_layout: damage: output of [$inst getName] disconnected"
     }
   }
   set seen 0
@@ -559,6 +568,44 @@ if { $chain_file != "" } {
 }
 
 # ----------------------------------------------------------------------------
+# ID revision ties
+# ----------------------------------------------------------------------------
+
+# Eight tie cells, one a bit, each alone on a net that reaches the read data
+set tie_problems {}
+set tie_count 0
+set revision_value 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_control\.u_regs\.u_revision\.g_bit\\\[([0-9])\\\]\.g_(high|low)\.u_tie$} [$inst getName] -> bit level] } {
+    continue
+  }
+  incr tie_count
+  set master [[$inst getMaster] getName]
+  if { ($level == "high") != [string match TIEHI* $master] || ![string match TIE* $master] } {
+    lappend tie_problems "bit $bit is $master"
+  }
+  if { $level == "high" } {
+    set revision_value [expr {$revision_value | (1 << $bit)}]
+  }
+  set net [output_net $inst]
+  set loads 0
+  set drivers 0
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { incr drivers } elseif { [$iterm isInputSignal] } { incr loads }
+    }
+  }
+  if { $loads == 0 || $drivers != 1 } {
+    lappend tie_problems "bit $bit drives $loads loads with $drivers drivers"
+  }
+}
+if { $tie_count != 8 } {
+  lappend tie_problems "$tie_count tie cells, wanted 8"
+}
+report [expr {[llength $tie_problems] == 0 ? "PASS" : "FAIL"}] revision_ties \
+  "$tie_count tie cells of the ID revision, revision $revision_value[expr {[llength $tie_problems] ? ": [join $tie_problems {, }]" : ""}]"
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
@@ -615,7 +662,7 @@ report [expr {[llength $high_pins] == 0 && $high_wires == 0 ? "PASS" : "FAIL"}] 
 
 if { $break_run } {
   set missed {}
-  foreach item {orientation result_macro pins chain chain_cover} {
+  foreach item {orientation result_macro pins chain chain_cover revision_ties} {
     if { $item ni $failed_items } {
       lappend missed $item
     }
