@@ -115,11 +115,14 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/cts_post.tcl
 export FUNC_SDC               = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Clock schedule of the macros and of the stream input registers at the slow
-# corner, from the registers' mean (cts_post.tcl)
+# corner, from the registers' mean (cts_post.tcl). Aimed 15 ps before the
+# mean and no earlier than 20 ps, the candidate input registers of tau came
+# out 25.6 ps and those of the derivative 29.3 ps before it after routing
+# (run 65), outside the 25 ps window, so they aim as the 1.6 GHz grade does.
 export MACRO_CLOCK_OFFSET      = -15
 export MACRO_REPAIR_GUARD      = 5
-export PORT_INPUT_CLOCK_OFFSET = -15
-export PORT_INPUT_CLOCK_LIMIT  = -20
+export PORT_INPUT_CLOCK_OFFSET = -8
+export PORT_INPUT_CLOCK_LIMIT  = -12
 export CLOCK_FEED_DISTURBANCE  = 5
 
 # Hold is repaired at both corners, to 10 ps (library units) beyond the
@@ -153,10 +156,13 @@ export GRT_HOLD_PASSES         = 2
 # slack at the slow corner remain through them and their drivers. The shift
 # mode is checked on the result.
 export VT_RECOVERY_SETUP_MARGIN = 25
-# On the die of 63% at placement the routed tree reached its registers and
-# macros 342.7 to 383.4 ps after the pin at SS with a BUFx4 at its root, over
-# the 380 ps limit; without it they come about 25 ps earlier.
-export CLOCK_ROOT_DELAY_CELL    =
+# On the die of 63% at placement the routed tree of release 1.3 reached its
+# registers and macros 342.7 to 383.4 ps after the pin at SS with a BUFx4 at
+# its root, over the 380 ps limit. The tree of release 2.0 came out faster:
+# without it, 283.9 to 332.0 ps (run 65), under the 300 ps floor, so tau
+# takes it again and the grade and the derivative, whose trees were in the
+# window without it, leave it out.
+export CLOCK_ROOT_DELAY_CELL    = BUFx4_ASAP7_75t_R
 
 # The functional SDC leaves scan_en free in the flow, so that hold repair
 # also covers the scan chain paths. The run of 79dfa45 held scan_en low and

@@ -30,3 +30,7 @@ export CORE_AREA = 3.24 2.16 284.364 189.81
 # 380 ps limit. With buffers up to 120 um apart the registers are reached
 # 30 ps sooner.
 export CTS_ARGS += -distance_between_buffers 120
+
+# The derivative's tree reached 315.0 to 358.9 ps without a root delay cell
+# (run 65), inside the insertion window.
+export CLOCK_ROOT_DELAY_CELL =

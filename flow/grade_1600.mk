@@ -31,3 +31,7 @@ export PORT_ENABLE_GATE_VT = SL
 # Ends that miss setup by a little after detailed routing go one Vt faster
 # on their worst path before recovery, to 2 ps of slack.
 export ROUTED_SETUP_TARGET = 2
+
+# The grade's tree reached 303.7 to 342.7 ps without a root delay cell
+# (run 65), inside the insertion window.
+export CLOCK_ROOT_DELAY_CELL =
