@@ -34,3 +34,9 @@ export CTS_ARGS += -distance_between_buffers 120
 # The derivative's tree reached 315.0 to 358.9 ps without a root delay cell
 # (run 65), inside the insertion window.
 export CLOCK_ROOT_DELAY_CELL =
+
+# Aimed 8 ps before the registers' mean, the derivative's candidate input
+# registers came out 24.2 ps before it after routing (run 66), 0.8 ps inside
+# the 25 ps window, so they aim 3 ps before it.
+export PORT_INPUT_CLOCK_OFFSET = -3
+export PORT_INPUT_CLOCK_LIMIT  = -7
