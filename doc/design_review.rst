@@ -13,13 +13,16 @@ tau design review
 Findings
 ========
 
-The plan was worked through with concrete cases for ordinary operation, for limits, errors and
-mode changes, and for its budgets. Findings R1 to R11 come from the review of the first plan,
-S1 to S3 from the review of the corrected plan, T1 to T4 from the review of the final layout of
-commit 2398b8e and its records, T5 and T6 from the review of release 1.0, G1 to G5 from the review of the plan of the 1.6 GHz grade, D1 to D3 from the review of the plan of the four-lane derivative, and E1 to E5 from the review of the plan of ECO 1. Each finding below gives the failing case, its
-severity, the fix now in the specification, the run that covers it and its state. The runs named
-+test= are runs of the top-level testbench on the RTL at ``LANES`` = 3, and their states are those
-of its run on commit 79dfa45 through the sign-off command, in which all eleven runs pass.
+The plan was worked through with concrete cases for ordinary operation, for limits, errors and mode
+changes, and for its budgets. Findings R1 to R11 come from the review of the first plan, S1 to S3
+from the review of the corrected plan, T1 to T4 from the review of the final layout of commit
+2398b8e and its records, T5 and T6 from the review of release 1.0, G1 to G5 from the review of the
+plan of the 1.6 GHz grade, D1 to D3 from the review of the plan of the four-lane derivative, E1 to
+E5 from the review of the plan of ECO 1, and N1 to N5 from the review of the plan of release 2.0.
+Each finding below gives the failing case, its severity, the fix now in the specification, the run
+that covers it and its state. The runs named +test= are runs of the top-level testbench on the RTL
+at ``LANES`` = 3, and their states are those of its run on commit 79dfa45 through the sign-off
+command, in which all eleven runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +393,69 @@ of its run on commit 79dfa45 through the sign-off command, in which all eleven r
        in the shift mode in the sign-off slack check (runs 54, 56 and 58); the ECO's report finds
        every new flop in its chain's order. Run 55's scan shift failed on a chain cut between two
        inverters, and the cut keeps even inverter counts from commit 335ef1c
+   * - N1
+     - Spare scan flops created after the first global placement meet the scan stitch there. The
+       stitch stops on flops that it did not plan, or, with the spares added after it, the layout
+       check fails its chain cover on every spare flop, which is on no chain. CI and sign-off fail
+       in every configuration, and the planted layout fault can no longer be judged.
+     - high
+     - Spares carry the prefix ``spare_`` and are created after the stitch. The stitch, the chain
+       checks and the layout check pass over the prefix and report the spare count.
+     - The layout check on the placed and the final DEF of each configuration, with the spare
+       count that it reports. The layout check's damage run, whose chain cut passes over the
+       spares, still fails, and the sign-off fault result_pin_west is still caught.
+     - closed: runs 65, 68, 70 and 72 (record "Runs 62 to 72: release 2.0 layouts"), and the release runs 73 to 75
+   * - N2
+     - Every spare is kept from repair before the clock tree, and the tree builder stops at a kept
+       flop, so no configuration builds through the tree.
+     - high
+     - Spare gates and tie-low cells are kept at once. Spare flops are only locked in place until
+       the tree is built, and kept from then on.
+     - Each configuration built through the tree and routing, with the spare count by type equal
+       at placement and in the final layout (``make spare-report``). ``make
+       spare-report-negative`` fails on a copy without one group.
+     - closed: runs 65, 68, 70 and 72, and the release runs 73 to 75
+   * - N3
+     - The plan kept eco/ for a metal-only fix, but that flow adds cells, refills and steps Vt, and
+       the ID revision is a constant that synthesis folds into the read logic, so no fix in metal
+       alone could raise it.
+     - medium
+     - The revision bits come from eight tie cells (``tau_revision``), kept by synthesis and by the
+       layout from the floorplan on. A metal-only mode of the ECO flow, with ``base_layers`` kept,
+       is left to the fix that needs it.
+     - The final netlist of each configuration holds the eight tie cells on the ID revision bits,
+       and the bench reads revision 1.
+     - closed: runs 70 and 72 and the release runs 73 to 75 (layout check item revision_ties), the bench of every sign-off run
+   * - N4
+     - A region over the critical lane groups, judged at placement on two seeds, cannot show its
+       effect: the groups move by 50 to 70 ps with the seed alone, the layer 1 carry-save trees
+       are not among the lane trial's groups, and their misses come from clock leaves that
+       placement with ideal clocks cannot see.
+     - medium
+     - The lane region leaves this release. The attempt needs four seeds or more, the carry-save group
+       and a judgement after the clock tree, and stays a listed weakness until it is made.
+     - The specification's known weaknesses keep the lane split with this reason.
+     - closed: the specification, section Known weaknesses, Floorplan, lists it
+   * - N5
+     - With ECO 1 in rtl/, the base reset simulation still expects revision 0, since only the ECO
+       configurations passed revision 1, so its planted fault cannot be judged and no
+       configuration passes. The locked ECO limits would have no project copy once the ECO
+       configurations leave, and landing the folded RTL before the relocked testbench fails the
+       bench, or the reverse fails the lock.
+     - medium
+     - Every check takes the revision from the RTL in every configuration. The ECO limits and
+       their open-list rows leave the lock with this release's lock, and the lock's copy, the
+       folded RTL, the testbench and the bench's read-back run land in one commit (0152ec4).
+     - ``make reset-sim``, ``make test`` and the sign-off checks lock, design, bench and faults on
+       ``tau``, ``tau_1600`` and ``tau_l4``.
+     - closed: ``make test`` on the sources of commit 0152ec4, runs 68, 70 and 72, and the release runs 73 to 75
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
-the broadcast and accumulator paths.
+the broadcast and accumulator paths. In the plan of release 2.0 none was shown in the clock sinks,
+to which the spares add none, the Vt recovery, which passes over kept cells, the placed cell count
+and utilization, the IR drop, fill, pins and outline, the planted faults on the folded RTL, scan
+shift by the chain file, or the CI time. Whether the equivalence check accepts a register whose
+clock is tied low was not checked in that review.
 
 Open items
 ==========

@@ -870,3 +870,96 @@ A chip library tells the two releases apart by the release record and the views'
 cell names and the abstract are the same, and software reads ID: revision 0 is release 1.3 and
 revision 1 is ECO 1. In release 1.3 the WEIGHT_MEM addresses read 0, and a write to them is
 ignored in both.
+
+Release 2.0
+===========
+
+Release 2.0 is a full layout of each configuration, built from RTL that holds the function of
+release 1.4, with spare cells and the revision tie cells of the specification, section Spare cells
+and revision ties. Its ports, register map and function are those of release 1.4, and ID reads
+revision 1 in both releases. Each configuration keeps its outline, pins and pin order and takes the
+place of its release 1.4 configuration in the chip (``tau`` that of ``tau_eco1``, ``tau_1600``
+that of ``tau_1600_eco1`` and ``tau_l4`` that of ``tau_l4_eco1``).
+
+Views
+-----
+
+The views of release 2.0 against those of release 1.4 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Release 2.0 against release 1.4
+   * - LEF abstract
+     - Equal in pins, pin order, edges and outline
+       (``make lef-compare`` in the release runs 73, 74 and 75)
+   * - GDS
+     - A new layout: placement, clock tree, routing and fill differ, and the spare cells are added
+   * - Netlist
+     - Differs, and holds the spare cells and the eight tie cells of the ID revision
+   * - Liberty
+     - New timing. The files and libraries carry the configuration's name again (tau_slow.lib
+       with library tau_slow, tau_1600_slow.lib, tau_l4_slow.lib), as in release 1.3, in place
+       of tau_eco1_slow.lib and its kin. The cells keep their names (tau, tau and tau_l4).
+   * - SPEF
+     - New parasitics, the spares' tie nets included
+   * - Constraints
+     - The same port budgets, with the port delays taken from the new clock arrivals, in
+       tau_func.sdc and its kin in place of tau_eco1_func.sdc and its kin
+   * - Vt reports
+     - A new mix and leakage, the spares included
+
+The chip must time the block again with the new timing views and parasitics, and balance its own
+clk sinks against the new mean arrival. The figures of the sections above are those of the runs
+and releases that they name. The figures of release 2.0 that the chip uses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tau``
+     - ``tau_1600``
+     - ``tau_l4``
+   * - Mean clk arrival at the registers, SS and FF (ps)
+     - 342.0, 187.8
+     - 327.5, 183.0
+     - 347.1, 193.6
+   * - Mean clk_csr arrival at the registers, SS and FF (ps)
+     - 133.8, 70.9
+     - 136.3, 72.3
+     - 138.3, 72.7
+   * - Longest scan chain (shift cycles)
+     - 1,237 flops (1,269)
+     - 1,237 flops (1,269)
+     - 1,561 flops (1,593)
+   * - Run
+     - 70
+     - 68
+     - 72
+
+Spare cells
+-----------
+
+Spare cells are part of the block. They carry no function: every input of a group is held by the
+group's own tie-low cell, every output is open, and the spare flops take no clock and are on no
+chain, so no timing arc, chain or port of the block passes through them. They count in the cells
+and the leakage of the Vt reports. The chip's tools must not remove, resize, move or
+reuse them, in a chip-level repair, a sweep of unloaded logic or a chip ECO, because they are kept
+for later fixes of the block in the metal and via layers alone. The eight tie cells of the ID
+revision must likewise stay as they are. The number of spares in each configuration is given in
+the specification, section Spare cells and revision ties.
+
+Telling the releases apart
+--------------------------
+
+ID reads revision 1 in both releases, so a chip library tells release 2.0 from release 1.4 by its
+views. The netlist of release 2.0 holds the spare cells, whose instance names begin with
+spare_g (spare_g00_inv_0 and on), and the eight tie cells from
+u_control.u_regs.u_revision.g_bit[0].g_high.u_tie to
+u_control.u_regs.u_revision.g_bit[7].g_low.u_tie. The netlist of release 1.4 holds none of
+them. The timing views and constraints of release 2.0 carry the configuration's name without
+_eco1. The checksum of every view file of release 2.0 is given in the release record
+"Runs 73 to 75: release 2.0".

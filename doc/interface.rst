@@ -333,7 +333,7 @@ A MODEL_CTRL write takes one more core cycle than a plain access, for its checks
      - 6
    * - MODEL_CTRL write that loads one model
      - 6 to 7 (at most 8 by analysis)
-   * - Read of WEIGHT_MEM (ECO 1)
+   * - Read of WEIGHT_MEM
      - 5 to 7 (two or three clk cycles more than a plain read)
 
 Register map
@@ -373,11 +373,12 @@ writes to them are ignored.
    * - 0x0800 to 0x09FF
      - WEIGHT_MEM
      - R
-     - Weight memory words (ECO 1)
+     - Weight memory words
 
 A write to a read-only register is ignored, and ERROR_CLEAR reads 0. WEIGHT_MEM and the revision
-field of ID are added by ECO 1 (release 1.4). In release 1.3, WEIGHT_MEM addresses lie outside the
-map, so they read 0, and ID reads 0 in bits [15:8].
+field of ID came in release 1.4 as ECO 1, and from release 2.0 they are part of the RTL. In
+release 1.3 and earlier, WEIGHT_MEM addresses lie outside the map, so they read 0, and ID reads 0
+in bits [15:8].
 
 WEIGHT
 ------
@@ -455,7 +456,30 @@ ID
 --
 
 ID returns ``LANES`` in bits [7:0], the revision in bits [15:8], and 0 in bits [31:16]. The
-revision is 1 from ECO 1 on (release 1.4), and 0 in release 1.3.
+revision of each release is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Release
+     - Revision
+     - Register port
+   * - 1.3 and earlier
+     - 0
+     - Without WEIGHT_MEM
+   * - 1.4 (ECO 1)
+     - 1
+     - With WEIGHT_MEM
+   * - 2.0
+     - 1
+     - As release 1.4
+
+Release 2.0 keeps revision 1 because its function is that of release 1.4, so software needs no
+change. The revision therefore does not tell release 2.0 from 1.4, and a chip library tells them
+apart by their views (tau integration notes, section Release 2.0). From release 2.0 each bit of the
+revision comes from a tie cell of its own, which a later fix can rewire in metal (specification,
+section Spare cells and revision ties).
 
 STATUS
 ------

@@ -47,11 +47,16 @@ The main figures are listed below.
    * - Macros
      - ten fakeram_256x128, two fakeram7_64x256
    * - Placed cells
-     - 76,217 after hold repair and Vt recovery, without taps and fill (run 22)
+     - 76,893 after hold repair and Vt recovery, of them 507 spare cells, without taps and fill
+       (release 2.0, run 70)
    * - Die
      - 271.782 x 181.17 um
    * - Core
      - 265.302 x 176.85 um, from (3.24, 2.16) um
+
+The ports, the descriptor, the register map and the outcome of colliding requests are given in the
+interface document (tau interface). This document gives the function, the schedule, the
+memories and the physical plan.
 
 Speed grades
 ------------
@@ -96,8 +101,8 @@ Four-lane derivative
 The derivative ``tau_l4`` is the same RTL with ``LANES`` = 4, at the 1.47 GHz grade's clocks, on
 an outline of its own. It sustains one pair every 8 cycles. The lane count reaches the top
 through the define ``TAU_LANES``, which the derivative's design description and its flow variant
-set to 4. Without it the top's ``LANES`` is 3, so the two grades' netlists are those of release
-1.2. The testbench sets no parameter and reads the lane count from the ID register.
+set to 4. Without it the top's ``LANES`` is 3. The testbench sets no parameter and reads the lane
+count from the ID register.
 
 Clocks, modes, port prefixes, pin edges and pin order, port budgets, macros and their orientation
 rules, the power of each active macro, the IR drop limit, the layers, the clock windows, the Vt
@@ -151,99 +156,6 @@ registers' mean (run 37). The block's clock schedules of the macros and stream-i
 carry over unchanged. Chains 0 to 14 hold 1,557 or 1,558 flops each and chain 15 the 91 clk_csr
 flops, so a shift takes 1,590 cycles. The derivative's sign-off figures beside those of ``tau`` are
 tabled in the run record "Runs 40 to 44: release 1.3", section Derivative against tau.
-
-ECO 1
------
-
-ECO 1 (release 1.4) adds a read-only view of the weight memory to the register port, WEIGHT_MEM at
-word addresses 0x0800 to 0x09FF, and revision 1 in bits [15:8] of ID. Software can then check a
-loaded model word by word before it sets the ready bit, and after a csr reset, which keeps the
-memory. The change is made as an ECO on the routed databases of release 1.3 of all three
-configurations, which become ``tau_eco1``, ``tau_1600_eco1`` and ``tau_l4_eco1``.
-
-A read of WEIGHT_MEM is a register request like any other. The bridge's clk half decodes the window
-from the held address as it captures the request, into a flop beside the captured address
-(``request_wmem``), so the register block knows a read-back in the request's first cycle without
-decoding the captured address again, and asks the weight store for word {model, word}. With the
-decode after the captured address, the paths from that address into the response gate's enable, the
-held read data and the weight macro's pins missed setup at SS by up to 15.7 ps at 1.6 GHz (run 52,
-the flow's timing). The weight store reads the macro in the next cycle without a layer 1 read, as
-for a commit, so the layer 1 reads keep every second cycle and their priority and the read-back
-waits at most one cycle. The macro read is marked by a flop, and in the next cycle slice k of the
-macro's read data is registered beside the macro and a second mark is set. Both marks clear in
-either reset. The request ends in the cycle of the second mark, when the registered slice goes into
-the held read data of the bridge's clk half, and it crosses to clk_csr as every read does. The
-slice is registered because the macro's read data arrives late in the cycle (at SS), and the
-selection and the way to the register port after it missed setup by 10 ps at 1.47 GHz and by 140 ps
-at 1.6 GHz in one cycle. A core reset in the middle of a read-back holds the request, and the macro
-is read again after the reset. A csr reset drops it. The write side of WEIGHT_MEM does nothing and
-is acknowledged.
-
-rtl/, tb/, the flow and the sign-off configurations of release 1.3 are left as they are, so make
-rebuilds the released databases. eco/ holds the RTL patch, the testbench patch, the design
-descriptions of the patched copies and the ECO's layout scripts. For an ECO configuration, make
-copies rtl/ and tb/ into the configuration's build folder and applies the patches there, then
-
-#. synthesizes the patched RTL with the release's settings,
-#. brings a copy of the base's routed database to that netlist at every register, clock gate
-   enable, macro input pin and output port with the router's netlist update,
-#. swaps each new flop for a scan flop and puts it into a clk chain at the place that its clock
-   leaf's arrival gives in that chain's latest-to-earliest order, and writes the chain file again,
-#. places the new cells with every start cell locked, repairs setup and hold on the patch,
-   routes only the nets whose pins changed, gives the new cells the Vt that their slack allows
-   and adds fill, and
-#. writes the final database, DEF, GDS, netlist, SPEF and reports as the flow's final stage does.
-
-The patch's figures in each configuration are listed below, from the ECO's comparison of its
-final DEF with the base's (runs 54, 58 and 56, record "Runs 51 to 58: ECO 1 sign-off"). Added and
-removed cells count logic cells, and fill is counted apart.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - ``tau_eco1``
-     - ``tau_1600_eco1``
-     - ``tau_l4_eco1``
-   * - Logic cells added, of them flops
-     - 551, 35
-     - 612, 35
-     - 485, 35
-   * - Logic cells removed
-     - 20
-     - 23
-     - 19
-   * - Base cells resized (Vt), moved
-     - 19, 0
-     - 43, 0
-     - 0, 0
-   * - Fill cells added, removed
-     - 418, 622
-     - 422, 696
-     - 410, 562
-   * - Nets of the base with other pins, rerouted
-     - 460, 947
-     - 460, 995
-     - 425, 906
-   * - Patch cells in the bridge, register block, weight store
-     - 258, 28, 239
-     - 305, 29, 266
-     - 212, 18, 238
-   * - Longest chain (shift cycles), release 1.3
-     - 1,241, 1,235
-     - 1,244, 1,235
-     - 1,567, 1,558
-
-The 35 flops are the registered slice, the two marks and the decoded window beside the captured
-address. Each joins a clk chain behind a chain flop of its own clock leaf, of the shortest such
-chain, so that its arrival keeps the chain's latest-to-earliest order. The router's detailed route
-also rerouted nets of the base whose pins did not change (487, 535 and 481), next to the patch's
-new wires.
-
-The ports, the descriptor, the register map and the outcome of colliding requests are given in the
-interface document (tau interface). This document gives the function, the schedule, the
-memories and the physical plan.
 
 Function
 ========
@@ -739,6 +651,38 @@ loaded during the reset would hold whatever the load path carried, while ready s
 model. A load that a reset cuts short leaves ready low, and the load runs again in full before
 ready is set.
 
+Weight memory read-back
+-----------------------
+
+The register port reads the weight memory through WEIGHT_MEM, at word addresses 0x0800 to 0x09FF
+with the address fields of WEIGHT (tau interface, section WEIGHT_MEM). Software can then check a
+loaded model word by word before it sets the ready bit, and after a csr reset, which keeps the
+memory. The read-back came in release 1.4 as ECO 1, patched into the routed databases of release
+1.3. From release 2.0 it is part of the RTL of every configuration, with the same function and ID
+revision.
+
+A read of WEIGHT_MEM is a register request like any other. The bridge's clk half decodes the window
+from the held address as it captures the request, into a flop beside the captured address
+(``request_wmem``), so the register block knows a read-back in the request's first cycle without
+decoding the captured address again, and asks the weight store for word {model, word}. With the
+decode after the captured address, the paths from that address into the response gate's enable,
+the held read data and the weight macro's pins missed setup at SS by up to 15.7 ps at 1.6 GHz (run
+52, the flow's timing).
+
+The weight store reads the macro in the next cycle without a layer 1 read, as for a commit, so the
+layer 1 reads keep every second cycle and their priority and the read-back waits at most one
+cycle. The macro read is marked by a flop, and in the next cycle slice k of the macro's read data
+is registered beside the macro and a second mark is set. The request ends in the cycle of the
+second mark, when the registered slice goes into the held read data of the bridge's clk half, and
+it crosses to clk_csr as every read does. The slice is registered because the macro's read data
+arrives late in the cycle (at SS), and the selection and the way to the register port after it
+missed setup by 10 ps at 1.47 GHz and by 140 ps at 1.6 GHz in one cycle.
+
+Both marks clear in either reset. A core reset in the middle of a read-back therefore holds the
+request, and the macro is read again after the reset, while a csr reset drops it. A write to
+WEIGHT_MEM does nothing and is acknowledged. The read-back holds 35 flops: the 32 bits of the
+registered slice, the two marks and the decoded window beside the captured address.
+
 Timing
 ======
 
@@ -1018,9 +962,12 @@ die centre, and is fed from the clk pin on the south edge, west of the weight ma
 macro clock pins hang on the register tree, not on a tree of their own, and are scheduled about
 15 ps before the registers' mean at SS, since the macros hold their inputs 50 ps after the clock
 and their write paths have setup to spare. The capture registers of the history and candidate
-inputs are scheduled about 15 ps before the mean, since their hold at the minimum input delay of
-0 is the binding check there. Both schedules stay inside the windows below. The clock targets
-are listed below.
+inputs are scheduled before the mean, since their hold at the minimum input delay of 0 is the
+binding check there. From release 2.0 the flow aims them 8 ps before the mean in ``tau`` and
+``tau_1600`` and 3 ps before it in ``tau_l4``, because the routed tree places them 11 to 16 ps
+earlier than the placement's estimate (runs 65, 66 and 71). In ``tau`` a BUFx4 at the clock root
+adds about 25 ps to every arrival, which keeps its tree of release 2.0 above the 300 ps floor. Both
+schedules stay inside the windows below. The clock targets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1078,8 @@ the clk_csr flops, so no chain mixes clocks. No chain ends on the first stage of
 because that flop would then drive a scan output port in functional mode. With the 16,591
 registers of the first synthesis at ``LANES`` = 3, chains 0 to 14 hold about 1,100 flops each, and
 shift runs at 100 MHz. The scan ports stand in the
-RTL with scan_out tied low until stitching.
+RTL with scan_out tied low until stitching. The spare flops are on no chain (section Spare cells
+and revision ties).
 
 Clock gates are ICG cells behind the wrapper ``tau_clock_gate``, with their test enable on scan_en.
 They gate every register group that has an enable, each lane, each lane stage group and the
@@ -1161,6 +1109,194 @@ At sign-off at most 25% of the cells are SLVT and at least 35% are RVT. Timing i
 any Vt. A recovery stage on the routed database then swaps cells towards RVT by slack, without
 reopening any path and leaving the broadcast and the accumulators with positive slack. Leakage is
 reported at TT, 0.7 V and 25 C from the same routed database before and after the recovery.
+
+Spare cells and revision ties
+=============================
+
+From release 2.0 the layout carries spare cells, and the ID revision comes from tie cells of its
+own, so that a later fix of a few gates can be made in the metal and via layers alone, without new
+cells or a new placement.
+
+Spare cell groups
+-----------------
+
+Spare cells stand in groups named ``spare_gNN``. A group holds what a fix of a few gates needs, in
+one run of sites in one row, and every cell is RVT at the smallest drive. The cells of a group are
+listed below. Each is named ``spare_gNN_`` followed by its role.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Roles
+     - Master
+   * - inv_0, inv_1
+     - INVx1_ASAP7_75t_R
+   * - nand2_0, nand2_1
+     - NAND2x1_ASAP7_75t_R
+   * - nor2_0, nor2_1
+     - NOR2x1_ASAP7_75t_R
+   * - aoi22
+     - AOI22x1_ASAP7_75t_R
+   * - oai22
+     - OAI22x1_ASAP7_75t_R
+   * - xor2
+     - XOR2x1_ASAP7_75t_R
+   * - mux2
+     - AO22x1_ASAP7_75t_R
+   * - sdfh_0, sdfh_1
+     - SDFHx1_ASAP7_75t_R
+   * - tielo
+     - TIELOx1_ASAP7_75t_R
+
+The kit has no two-input multiplexer cell, so the mux2 role is an AO22x1 that takes its inverted
+select from one of the group's inverters. The tie-low cell drives the net ``spare_gNN_tie_lo``,
+which holds every input of the other twelve cells, the flops' CLK, D, SI and SE included. Every
+spare output is left open. The spare flops therefore take no clock, add no sink to the tree and
+join no chain.
+
+Groups stand on a grid of 27 um that starts half a pitch inside the lower left corner of the core.
+Each grid point moves to the nearest spot, within one pitch, where a square of 12 um lies inside
+the core and clear of every macro with a halo of 2 um. The spots are taken in the order of how far
+they moved, so the grid stays where it is clear, and a spot nearer than half a pitch to one taken
+before it is dropped. The group then takes the free run of sites nearest to its spot, within a
+quarter pitch, in one of the twelve rows nearest to it, clear of taps and of other groups. The
+14 um channels of the north row leave less than 12 um between the halos, so they take no group,
+and the free east end of the row takes groups. A grid of 30 um, with a 16 um square, left the east
+strip and the lane cells above the result macro of ``tau`` 36 to 38 um from a group (run 62). With
+points that move only half a pitch, the east strip of ``tau_l4`` beside its result macro got no
+group and stood 37 to 42 um from one (run 64).
+
+Spares in the flow
+------------------
+
+The groups are created at global placement, right after the scan chains are stitched, so that no
+chain meets them, and every spare is locked in place. The spare gates, the tie-low cells and their
+tie nets are kept (dont_touch) at once, so no repair, Vt recovery or fill can remove, resize or
+move them. The spare flops are only locked until the clock tree is built, because the tree builder
+stops at a kept flop, and are kept from then on. The stitch, the chain checks and the layout check
+pass over the prefix ``spare_`` and report the spare count. Spares count in the placed cells, the
+utilization, the Vt mix and the leakage. The equivalence check of a routed netlist must accept them
+as cells that reach no register, macro or port.
+
+``make spare-report`` lists each group with its place and cells, and compares the count of spares
+by master in the placed and the final layout, which must be equal. It bounds the distance from the
+centre of every logic cell of each lane, shared unit and port strip to the nearest group centre at
+30 um. Cells in the channels of the north row are reported and not bounded. ``make
+spare-report-negative`` removes group g03, at the south edge beside the clock root and the
+register port's synchronizers, from a copy of the final DEF, and the report on that copy must fail on the count.
+
+The spares of each configuration are listed below (spare report of the record runs 70, 68 and
+72).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tau``
+     - ``tau_1600``
+     - ``tau_l4``
+   * - Groups, spare cells
+     - 39, 507
+     - 39, 507
+     - 41, 533
+   * - Largest distance to a group from a lane, shared unit or port strip (um)
+     - 28.0 (lane 1)
+     - 27.9 (lane 0)
+     - 27.7 (result output)
+   * - Run
+     - 70
+     - 68
+     - 72
+
+Revision ties
+-------------
+
+The eight bits of the ID revision (bits [15:8] of ID) come from the module ``tau_revision`` in the
+register block, one tie cell a bit: a tie-high cell where the revision has a 1 and a tie-low cell
+where it has a 0. The cells for revision 1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Bit b
+     - Instance
+     - Master
+   * - 0
+     - u_control.u_regs.u_revision.g_bit[0].g_high.u_tie
+     - TIEHIx1_ASAP7_75t_R
+   * - 1 to 7
+     - u_control.u_regs.u_revision.g_bit[b].g_low.u_tie
+     - TIELOx1_ASAP7_75t_R
+
+Synthesis keeps the eight cells and their nets (dont_touch), and stops unless it finds all eight.
+The layout keeps them from the floorplan on, ahead of the flow's repair of tie fanout, so that no
+repair splits, removes or folds them into logic. Each bit therefore stays a net of its own from its
+tie cell to the ID read data. The revision is 1 in release 2.0 as in release 1.4, because the
+function is unchanged and software needs no change. A chip library tells the two releases apart
+by their views (tau integration notes, section Release 2.0).
+
+Fixes in metal
+--------------
+
+A fix uses a spare gate in the metal and via layers alone. The gate's inputs are taken off the
+group's tie-low net onto the nets of the fix, and its output is connected where the fix needs it.
+The gate stays where it is. A spare flop is used in the same way, and in addition its CLK pin goes
+to the nearest leaf net of clk and its SI and SE pins into a chain. The chain file and the scan
+shift test then change with it, and the fix's run must meet the insertion window, the skew and
+scan shift again.
+
+A bit of the revision is changed by moving its net, at the ID read data, to bit 0's tie-high net
+for a 1 or to a tie-low net for a 0. Its own tie cell is left in place.
+
+ECO flow
+--------
+
+The ECO flow of release 1.4 (eco/) stays for a later fix that needs new cells. From an RTL patch it
+synthesizes the patched RTL, brings a copy of the routed database to that netlist with the router's
+netlist update, puts each new flop into a clk chain at the place that its clock leaf's arrival
+gives in that chain's latest-to-earliest order and writes the chain file again, places the new
+cells with every start cell locked, repairs setup and hold on the patch, routes the nets whose pins
+changed, gives the new cells and the cells on their paths the Vt that their slack needs, adds fill
+and writes the final views. It therefore adds cells, refills and steps Vt, and is not a fix in
+metal alone. A mode that works in metal alone, with ``base_layers`` kept in the frozen check, is
+not written, and is left to the fix that needs it. With this flow ECO 1 gave the figures below in
+release 1.4 (runs 54, 58 and 56, record "Runs 51 to 58: ECO 1 sign-off"). Added and removed cells
+count logic cells, and fill is counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``tau_eco1``
+     - ``tau_1600_eco1``
+     - ``tau_l4_eco1``
+   * - Logic cells added, of them flops
+     - 551, 35
+     - 612, 35
+     - 485, 35
+   * - Logic cells removed
+     - 20
+     - 23
+     - 19
+   * - Base cells resized (Vt), moved
+     - 19, 0
+     - 43, 0
+     - 0, 0
+   * - Fill cells added, removed
+     - 418, 622
+     - 422, 696
+     - 410, 562
+   * - Nets of the base with other pins, rerouted
+     - 460, 947
+     - 460, 995
+     - 425, 906
+
+The detailed route also rerouted nets of the base whose pins did not change (487, 535 and 481),
+next to the patch's new wires.
 
 Reference model and test cases
 ==============================
@@ -1196,11 +1332,27 @@ set) and models (alternating models with different shifts and scales).
 Known weaknesses
 ================
 
-The weaknesses below are known and stay open. Each names the run or record that showed it.
+The weaknesses below are known and stay open. Each names the run or record that showed it, or
+says that it rests on reasoning.
 
 Timing and clocks
 -----------------
 
+- At sign-off of release 2.0 the setup slack at SS is +27.2 ps in ``tau``, +10.5 ps in
+  ``tau_1600`` and +14.8 ps in ``tau_l4``, and the hold slack at FF is +4.8, +3.1 and +6.4 ps
+  (record runs 70, 68 and 72). Each configuration was built from one placement seed, and the seed
+  alone moves groups inside a lane by 50 to 70 ps, so a change of margin against release 1.4 is
+  not traced to the folded read-back logic or the spares. The items below give the figures of the
+  runs that they name, from earlier releases.
+- The cell leakage at TT after Vt recovery is 66.84 uW in ``tau``, 90.14 uW in ``tau_1600`` and
+  90.22 uW in ``tau_l4`` (runs 70, 68 and 72), against 37.41, 68.64 and 44.34 uW in release
+  1.4. Before recovery the layouts of release 2.0 hold 9.4% to 10.9% SLVT cells, against 2.4% in
+  release 1.3's ``tau``, and recovery leaves 3.4% to 4.6%. Why the repairs of release 2.0 reach
+  for SLVT so much more was not traced.
+- The port registers' window is the tightest clock target: the candidate input registers of
+  ``tau`` stand 22.4 ps before the registers' mean at SS (limit 25 ps), because the routed tree
+  places them 11 to 16 ps earlier than the placement's estimate aims (record "Runs 62 to 72:
+  release 2.0 layouts", section Clock schedule).
 - Hold is thin in every configuration at FF: +6.3 ps in ``tau`` (the chain hop from
   u_lane[1].u_stage_layer2.info[5] into the weight store), +4.9 ps in ``tau_1600`` (an SRAM input)
   and +4.1 ps in ``tau_l4`` (scan_in[8] into a lane's scale total). The repair after global routing
@@ -1221,10 +1373,14 @@ Timing and clocks
 Floorplan
 ---------
 
-- Without a placement region, each lane is placed in parts on both sides of the weight macro, and
-  in the derivative only 34% to 59% of each lane lies on its planned side (run 34). Regions by lane
-  (run 24) and by halves (run 34) placed the lanes but pushed the shared units to the edges, and
-  were dropped. A region over the critical lane groups alone was not tried.
+- Each lane is placed in two or three parts on both sides of the weight macro, and in the
+  derivative only 34% to 59% of each lane lies on its planned side (run 34). Regions by lane (run
+  24) and by halves (run 34) placed the lanes but pushed the shared units to the edges, and were
+  dropped. A region over the critical lane groups alone is not tried in release 2.0, because a
+  trial at placement cannot show its effect: the groups move by 50 to 70 ps with the placement
+  seed alone, the layer 1 carry-save trees are not among the groups of the lane trial, and their
+  misses come from clock leaves, which placement with ideal clocks cannot show. The attempt needs
+  four seeds or more, the carry-save group and a judgement after the clock tree.
 - Every configuration was built from one placement seed. Groups inside a lane move by 50 to 70 ps
   at placement with the seed alone (record of runs 24 to 26).
 
@@ -1242,11 +1398,25 @@ Hold buffers
 Verification
 ------------
 
-- Two mutants survive in the derivative's mutant run, one in ``tau``'s. The stuck bit of a
-  frame-cycle comparison (next_cycle >= 10 with bit 0 stuck at 0) never changes its result. The
+- Two mutants survived in the derivative's mutant run of release 1.3 and one in ``tau``'s. The
+  stuck bit of a frame-cycle comparison (next_cycle >= 10 with bit 0 stuck at 0) cannot change its
+  result, since 10 is even, which a satisfiability proof over all 32 values shows. The
   derivative's second survivor sets lane 0's sum-stage flag out of reset. The frame counter
-  reloads that flag before the next stage takes it, so by reasoning it changes no output. Neither
-  was proved equivalent, and the locked testbench takes no new test.
+  reloads that flag before the accumulate stage reads it, so by reasoning it changes no output,
+  but this was not proved. Both mutants, applied to a single lane, passed all twelve bench runs at
+  three and four lanes, and the locked testbench takes no new test for them. The mutant runs of
+  release 2.0 left the same survivors: the frame-cycle comparison in all three and the sum-stage
+  flag in ``tau_l4`` (runs 68, 70 and 72).
+- Of the read-back logic, the mutant draw of release 1.4's sign-off run on ``tau_eco1`` (run 54)
+  picked one mutant, the decoded window stuck at 1 in the read data selection, which the bench
+  caught. Faults planted in a copy (a mark kept through either reset, a read-back ahead of the
+  layer 1 reads, a wrong decode) each failed the bench, and those tries have no run record. A wrong
+  reset value of the decoded window's flop would not be seen by the bench, because the flop then
+  differs from the decode of the captured address only before the first request after a reset,
+  when no request reads it. The reset terms of the two marks are redundant, since the read is
+  already held off in either reset, so a mutant that drops them would survive.
+- The csr reset sweep of the read-back run moves the reset's entry into the clk half one core
+  cycle at a time, but not its phase against clk_csr.
 - The review's stage-gate assertions compare each gate enable with the expression that it is built
   from, so they guard later edits only. The partial-tile behaviour itself is checked by the
   testbench's review run.
@@ -1263,41 +1433,25 @@ Verification
   plan's figures was not found. The Vt estimate of ``make vt-budget`` swaps in memory and was not
   timed for hold, slew or leakage.
 
-ECO 1
------
+Spare cells and later fixes
+---------------------------
 
-- Setup at SS is +1.4 ps in ``tau_l4_eco1`` at sign-off (run 56), against +17.0 ps in release
-  1.3, on a product path inside lane 3's layer 2 that the patch does not touch. The ECO's new
-  flops load clock leaves and its router moved nets of the base beside the patch; which of these
-  took the margin was not traced. In ``tau_1600_eco1`` the held read data keeps 6.1 ps at SS at
-  the flow's timing (run 57), the thinnest of the patch's own paths, with 43 base cells on those
-  paths one Vt faster.
-- The ECO's detailed route also rerouted 481 to 535 nets of the base whose pins did not change.
-  Holding all other nets as fixed wires left the detailed router no access to some of the new cells'
-  pins, so the ECO lets it move the wires beside the patch. Routing the changed nets in a separate
-  router session with the held nets as special wires, and splicing the result in, was not tried.
-- The ECO's Vt steps move some base cells one Vt faster (0 to 43 cells), so the cell leakage after
-  the ECO is above release 1.3's (37.41 against 32.6 uW at TT for ``tau_eco1``).
-- Before commit 561802d, the chain insertion moved a repeater of a scan hop whose input net also
-  fed logic, which changed 47 register inputs in lane 0 of ``tau_eco1`` (run 49). The ECO now
-  checks every pin with a signature of the patched netlist on the final layout, and stops if one
-  differs; the sign-off equivalence and rtl checks are the proof.
-- Of the release 1.3 survivors, the frame-cycle comparison's stuck bit cannot change its result,
-  since 10 is even and clearing bit 0 never changes ``next_cycle >= 10`` (shown by a satisfiability
-  proof over all 32 values). Lane 0's sum-stage flag set out of reset is reloaded before the
-  accumulate stage reads it, so by reasoning it changes no output. Both mutants, applied to a
-  single lane, passed all twelve bench runs at three and four lanes. Neither gets a test.
-- Of the read-back logic, the mutant draw of the sign-off run on ``tau_eco1`` (run 54) picked one
-  mutant, the decoded window stuck at 1 in the read data selection, which the bench caught; the 1.3
-  survivor of the frame-cycle comparison survived again, as argued above. Faults planted in
-  a copy (a mark kept through either reset, a read-back ahead of the layer 1 reads, a wrong decode)
-  each failed the bench; those tries have no run record. A wrong reset value of the decoded window's
-  flop would not be seen by the bench: the flop then differs from the decode of the captured address
-  only before the first request after a reset, when no request reads it. The reset terms of the two
-  marks are redundant, since the read is already held off in either reset, so a mutant that drops
-  them would survive.
-- The csr reset sweep of the readback run moves the reset's entry into the clk half one core cycle
-  at a time, but not its phase against clk_csr.
+- No fix has used a spare gate, a spare flop or a revision tie, so the rewiring of section Spare
+  cells and revision ties has not been tried on a layout. The ECO flow has no mode that works in
+  metal alone.
+- No check exercises a spare cell. The spare report shows every group present and placed, but
+  the reset simulation runs on the RTL, and in the gate simulation and scan shift of the routed
+  netlist every spare keeps its inputs on its tie-low net, so no spare is seen to switch (by
+  reasoning).
+- The channels of the north row take no group, so their cells lie up to
+  93.3 um from the nearest group in ``tau`` (spare report of run 70), where the report sets no bound.
+- The ECO flow adds cells, refills and steps Vt. In release 1.4 it moved 0 to 43 base cells one Vt
+  faster, so the cell leakage of ``tau_eco1`` was above release 1.3's (37.41 against 32.6 uW at
+  TT), and its detailed route moved 481 to 535 nets of the base whose pins did not change, since
+  holding every other net as fixed wires left the router no access to some of the new cells' pins
+  (records "Runs 51 to 58: ECO 1 sign-off" and "Runs 59 to 61: release 1.4"). Routing the changed
+  nets in a separate router session with the held nets as special wires, and splicing the result
+  in, was not tried.
 
 Estimates and coverage of the sign-off run
 ------------------------------------------
@@ -1313,7 +1467,8 @@ Estimates and coverage of the sign-off run
   the three corners.
 - The clock power of ``tau`` is 0.1 mW above release 1.0's (12.4 against 12.3 mW), for the tap
   buffers and larger clock gates of the schedule.
-- A lane takes about 19,000 cells against the plan's 16,000, so ``tau`` places 76,217 cells
-  against the estimate of 78,000 and ``tau_l4`` 96,346 against about 99,000.
+- A lane takes about 19,000 cells against the plan's 16,000, so ``tau`` placed 76,217 cells in
+  release 1.1 against the estimate of 78,000 and ``tau_l4`` 96,346 in release 1.3 against about
+  99,000.
 - The register count of the first synthesis grew from 16,591 (run 1) to 18,605 at three lanes
   and to 23,460 at four. The cause was not traced.
