@@ -404,7 +404,7 @@ command, in which all eleven runs pass.
      - The layout check on the placed and the final DEF of each configuration, with the spare
        count that it reports. The layout check's damage run, whose chain cut passes over the
        spares, still fails, and the sign-off fault result_pin_west is still caught.
-     - closed: runs 65, 68, 70 and 72 (record "Runs 62 to 72: release 2.0 layouts"), and the release runs 73 to 75
+     - closed: runs 65, 68, 70 and 72 (record "Runs 62 to 72: release 2.0 layouts"), and the release runs 76 to 78
    * - N2
      - Every spare is kept from repair before the clock tree, and the tree builder stops at a kept
        flop, so no configuration builds through the tree.
@@ -414,7 +414,7 @@ command, in which all eleven runs pass.
      - Each configuration built through the tree and routing, with the spare count by type equal
        at placement and in the final layout (``make spare-report``). ``make
        spare-report-negative`` fails on a copy without one group.
-     - closed: runs 65, 68, 70 and 72, and the release runs 73 to 75
+     - closed: runs 65, 68, 70 and 72, and the release runs 76 to 78
    * - N3
      - The plan kept eco/ for a metal-only fix, but that flow adds cells, refills and steps Vt, and
        the ID revision is a constant that synthesis folds into the read logic, so no fix in metal
@@ -425,7 +425,7 @@ command, in which all eleven runs pass.
        is left to the fix that needs it.
      - The final netlist of each configuration holds the eight tie cells on the ID revision bits,
        and the bench reads revision 1.
-     - closed: runs 70 and 72 and the release runs 73 to 75 (layout check item revision_ties), the bench of every sign-off run
+     - closed: runs 70 and 72 and the release runs 76 to 78 (layout check item revision_ties), the bench of every sign-off run
    * - N4
      - A region over the critical lane groups, judged at placement on two seeds, cannot show its
        effect: the groups move by 50 to 70 ps with the seed alone, the layer 1 carry-save trees
@@ -448,7 +448,7 @@ command, in which all eleven runs pass.
        folded RTL, the testbench and the bench's read-back run land in one commit (0152ec4).
      - ``make reset-sim``, ``make test`` and the sign-off checks lock, design, bench and faults on
        ``tau``, ``tau_1600`` and ``tau_l4``.
-     - closed: ``make test`` on the sources of commit 0152ec4, runs 68, 70 and 72, and the release runs 73 to 75
+     - closed: ``make test`` on the sources of commit 0152ec4, runs 68, 70 and 72, and the release runs 76 to 78
 
 No fault was shown in the IR drop plan, the throughput arithmetic, the data widths or the timing of
 the broadcast and accumulator paths. In the plan of release 2.0 none was shown in the clock sinks,

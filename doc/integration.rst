@@ -894,7 +894,7 @@ The views of release 2.0 against those of release 1.4 are listed below.
      - Release 2.0 against release 1.4
    * - LEF abstract
      - Equal in pins, pin order, edges and outline
-       (``make lef-compare`` in the release runs 73, 74 and 75)
+       (``make lef-compare`` in the release runs 76, 77 and 78)
    * - GDS
      - A new layout: placement, clock tree, routing and fill differ, and the spare cells are added
    * - Netlist
@@ -962,4 +962,4 @@ u_control.u_regs.u_revision.g_bit[0].g_high.u_tie to
 u_control.u_regs.u_revision.g_bit[7].g_low.u_tie. The netlist of release 1.4 holds none of
 them. The timing views and constraints of release 2.0 carry the configuration's name without
 _eco1. The checksum of every view file of release 2.0 is given in the release record
-"Runs 73 to 75: release 2.0".
+"Runs 73 to 78: release 2.0".

@@ -1353,7 +1353,7 @@ Timing and clocks
   ``tau`` stand 22.4 ps before the registers' mean at SS (limit 25 ps), because the routed tree
   places them 11 to 16 ps earlier than the placement's estimate aims (record "Runs 62 to 72:
   release 2.0 layouts", section Clock schedule).
-- Hold is thin in every configuration at FF: +6.3 ps in ``tau`` (the chain hop from
+- Hold was thin in every configuration at FF in release 1.3: +6.3 ps in ``tau`` (the chain hop from
   u_lane[1].u_stage_layer2.info[5] into the weight store), +4.9 ps in ``tau_1600`` (an SRAM input)
   and +4.1 ps in ``tau_l4`` (scan_in[8] into a lane's scale total). The repair after global routing
   brings every end to the 10 ps margin, and extraction takes up to 7 ps off some of them.
@@ -1363,7 +1363,7 @@ Timing and clocks
 - The 1.6 GHz grade's clock schedule came out 9 to 14 ps off the placement estimate's aim for one
   macro and for the descriptor registers (run 25), so the grade aims them nearer the mean, which
   costs hold buffers on the SRAM inputs.
-- Setup in ``tau`` is +16.4 ps at sign-off. The worst paths are in the pooling and layer-1
+- Setup in ``tau`` was +16.4 ps at sign-off in release 1.3. The worst paths are in the pooling and layer-1
   carry-save trees, where the capture register sits on a clock leaf 50 to 65 ps earlier than the
   launching one. Putting both on one leaf would give about 20 ps. Not tried.
 - No useful skew is used in any configuration.
@@ -1463,6 +1463,9 @@ Estimates and coverage of the sign-off run
 - The rule deck ran on 107 of ``tau``'s 532 windows and 116 of ``tau_l4``'s 580. LVS traced metal
   and vias to the cells' pins without extracting devices, since the kit has no LVS deck. The power
   check's activity has no glitches.
+- With the buffer at its clock root, the timing model of ``tau`` reads 0.8 to 1.0 ps worse than
+  the netlist at every output (release run 73), so the views read-back lets an output's model read
+  up to 3 ps worse and holds a model that reads better to 1.0 ps.
 - The delivered SDC holds at SS. The views were timed at SS only and compared arc by arc across
   the three corners.
 - The clock power of ``tau`` is 0.1 mW above release 1.0's (12.4 against 12.3 mW), for the tap

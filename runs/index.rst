@@ -648,3 +648,181 @@ they are ``tau``, ``tau_1600`` and ``tau_l4``, or their ECO configurations, in t
      - 0
      - 16,224 (sign-off)
      - r21_release
+   * - 62
+     - folded RTL, spares on a 30 um grid, all three
+     - full flow, layout check, spare report fails 7 items in ``tau``
+     - +8.8 / +8.5 / +7.9
+     - 0
+     - +6.1 / +5.1 / +5.1
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 63
+     - run 62's placements
+     - spares placed again in memory on 30, 27 and 25 um grids, spare report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release2_signoff
+   * - 64
+     - 27 um grid, points moved half a pitch, all three
+     - full flow, spare report fails 7 items in ``tau_l4``
+     - +23.6 / +12.5 / +15.9
+     - 0
+     - +8.1 / +4.7 / +5.6
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 65
+     - 0765fca, all three
+     - full flow, layout checks, spare report, equivalence, views; clock check fails in ``tau``
+       and ``tau_l4``
+     - +23.0 / +12.5 / +24.5
+     - 0
+     - +8.3 / +4.7 / +5.4
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 66
+     - 5169c17's clock schedule, ``tau`` and ``tau_l4``
+     - full flow, clock check
+     - +23.0 / +18.6
+     - 0
+     - +8.6 / +5.4
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 67
+     - c69aa69, ``tau``
+     - sign-off from a clean checkout (``--record``), SIGNOFF FAIL (faults: the clock check fails
+       on the clean copy)
+     - +23.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,871 (sign-off)
+     - r22_release2_signoff
+   * - 68
+     - c69aa69, ``tau_1600``
+     - sign-off from a clean checkout (``--record``), SIGNOFF PASS
+     - +12.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 13,085 (sign-off)
+     - r22_release2_signoff
+   * - 69
+     - c69aa69, ``tau_l4``
+     - sign-off from a clean checkout, stopped after run 67
+     - +24.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 70
+     - 5169c17, ``tau``
+     - sign-off from a clean checkout (``--record``), SIGNOFF PASS
+     - +23.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,914 (sign-off)
+     - r22_release2_signoff
+   * - 71
+     - 0d59d3e's aim, ``tau_l4``
+     - full flow, clock check
+     - +11.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - n/a
+     - r22_release2_signoff
+   * - 72
+     - 0d59d3e, ``tau_l4``
+     - sign-off from a clean checkout (``--record``), SIGNOFF PASS
+     - +11.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 16,404 (sign-off)
+     - r22_release2_signoff
+   * - 73
+     - eab8863, ``tau``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back (the
+       arcs read-back fails on res_tvalid by 0.04 ps), LEF compared
+     - +23.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,914 (sign-off)
+     - r23_release
+   * - 74
+     - eab8863, ``tau_1600``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +12.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 13,085 (sign-off)
+     - r23_release
+   * - 75
+     - eab8863, ``tau_l4``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +11.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 16,404 (sign-off)
+     - r23_release
+   * - 76
+     - 906d695 (release 2.0), ``tau``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +23.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,914 (sign-off)
+     - r23_release
+   * - 77
+     - 906d695 (release 2.0), ``tau_1600``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +12.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 13,085 (sign-off)
+     - r23_release
+   * - 78
+     - 906d695 (release 2.0), ``tau_l4``
+     - release run from a clean checkout (``--release``), SIGNOFF PASS, views read back, LEF
+       compared
+     - +11.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 16,404 (sign-off)
+     - r23_release
