@@ -336,14 +336,15 @@ section Resets. What the top must hold is listed below.
    * - Reset
      - Top during the reset
    * - rst_n
-     - Low for at least one clk period, with clk running. The sources restart their users with the
+     - Low for at least two clk periods, with clk running. The sources restart their users with the
        core, because the first history and candidate beats after the reset belong to the first
        descriptor accepted after it. desc_ready, hist_tready, cand_tready and res_tvalid are low
        from entry edge 3 on.
    * - rst_csr_n
-     - Low for at least one clk_csr period, so that it is low across a rising edge of both clocks.
-       The requester drops csr_req and waits for csr_ack low, and a request is launched at exit edge
-       6 at the earliest. Software sets the ready bits again, which reloads the model register sets.
+     - Low for at least two clk_csr periods. A shorter pulse can reset the clk half of the bridge
+       alone, and the register port then acknowledges no request until the next csr reset. The
+       requester drops csr_req and waits for csr_ack low, and a request is launched at exit edge 6
+       at the earliest. Software sets the ready bits again, which reloads the model register sets.
    * - Both pins
      - The wire from each pin to its first synchronizer stage is bounded to one core period (680 ps)
        and has no hold check. scan_en is held low in the functional mode.

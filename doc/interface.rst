@@ -270,12 +270,15 @@ register at the pins, so the block can accept up to two beats of a stream before
 of their user, and holds them until that user is loaded.
 
 tlast should be high on beat N - 1 of each user on the history stream and on beat C - 1 on the
-candidate stream. The block checks each accepted beat against its own count:
+candidate stream. The block checks each beat against its own count:
 
 * A beat with tlast high that is not the last of its user sets the stream's sticky error bit.
 * The last beat of a user with tlast low sets the stream's sticky error bit.
 * The beat counts alone decide where a user ends, so a wrong tlast changes no item, candidate or
   result.
+
+The bit is set when the beat is taken into its user's buffer. A beat that a core reset drops before
+then sets none.
 
 The history stream reports to STATUS bit 0 (hist_tlast_error) and the candidate stream to bit 1
 (cand_tlast_error).
@@ -311,15 +314,17 @@ at the following edge. csr_rdata is valid while csr_ack is high after a read, an
 has no defined value. The port serves one request at a time, and it requires clk to run faster
 than clk_csr.
 
-csr_ack rises within 12 clk_csr cycles of the first clk_csr edge that samples csr_req high, for
-every register and every request. It falls within 8 clk_csr cycles of the first edge that samples
-csr_req low, and the block drops it at that edge, within one clk_csr cycle of csr_req falling. The
-12 cycles exclude any time the core spends in reset, and for a request raised during or just after
-a csr reset they count from exit edge 6 of that reset (section Latencies). No access waits on the
-computation, the streams or the result sink.
+csr_ack rises within 12 clk_csr cycles of the first clk_csr edge that samples csr_req high at the
+rated clocks (clk at 680 ps or 625 ps, clk_csr at 2.5 ns), and at any clocks within 4 clk_csr
+cycles plus 17 clk cycles, for every register and every request. It falls within 8 clk_csr cycles
+of the first edge that samples csr_req low, and the block drops it at that edge, within one
+clk_csr cycle of csr_req falling. The rise bounds exclude any time the core spends in reset, and
+for a request raised during or just after a csr reset they count from exit edge 6 of that reset
+(section Latencies). No access waits on the computation, the streams or the result sink.
 
-The latencies measured by the testbench, from csr_req rising to csr_ack rising, are listed below.
-A MODEL_CTRL write takes one more core cycle than a plain access, for its checks, before the load.
+The latencies at the rated clocks, counted as the bound is, are listed below. A commit and a
+MODEL_CTRL write spend a first core cycle on their checks, and each model load then takes three to
+five core cycles, because it shares the weight memory with the layer 1 reads.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +332,14 @@ A MODEL_CTRL write takes one more core cycle than a plain access, for its checks
 
    * - Access
      - clk_csr cycles
-   * - Read, or write other than a commit
-     - 5 to 6 (about 18 to 23 clk cycles)
+   * - Read, or write other than a commit or a MODEL_CTRL write
+     - 4 to 5
    * - Commit (write of slice 7)
-     - 6
-   * - MODEL_CTRL write that loads one model
-     - 6 to 7 (at most 8 by analysis)
+     - 5
+   * - MODEL_CTRL write (no load, one or both models)
+     - 5, 5 to 6, 6 to 7
    * - Read of WEIGHT_MEM
-     - 5 to 7 (two or three clk cycles more than a plain read)
+     - 5
 
 Register map
 ------------
@@ -550,9 +555,10 @@ Behaviour
 
 Each reset acts on its own domain, as given in the specification, section Resets. While its domain
 is in reset a port accepts nothing. During a core reset desc_ready, hist_tready, cand_tready and
-res_tvalid are low, and during a csr reset csr_ack is low. rst_n must stay low for at least one
-clk period. rst_csr_n must stay low for at least one clk_csr period, so that it is low across a
-rising edge of clk_csr and of clk and both of its synchronizers sample it.
+res_tvalid are low, and during a csr reset csr_ack is low. rst_csr_n must stay low for at least
+two clk_csr periods, and rst_n for at least two clk periods. A shorter rst_csr_n pulse can reset
+the clk half of the bridge alone, and the register port then acknowledges no request until the
+next csr reset.
 
 A core reset drops every user in flight, with its accepted descriptors, beats, lane state and
 queued results, and clears the busy bits. It keeps the weight memory, the model register sets, the
@@ -720,8 +726,8 @@ The outcome of every case in which requests can meet on one address or resource 
      - Accepted, and its beats are loaded as buffers allow. The user does not start and does not
        make its model busy until ready is set, and every later user waits behind it.
    * - tlast early or late on history or candidates
-     - The stream's own error bit is set at the offending beat. Counting goes on, and every item,
-       candidate and result is as if tlast had been correct.
+     - The stream's own error bit is set, as given in section Streams. Counting goes on, and every
+       item, candidate and result is as if tlast had been correct.
    * - Core reset during a register access
      - The request waits until the core reset ends and then runs once, because the bridge and the
        register block keep their state. A request that the clk half had begun continues after the

@@ -300,9 +300,10 @@ history item, and a user runs ceil(C / ``LANES``) tiles, one after another. In a
 unused lanes write no result, and their time counts as busy. A frame without an item is a bubble
 (item valid low).
 
-The next tile, and the next user's first tile, follow in the next frame when the user's buffers
-are loaded, its model is ready and the result queue has room (section Result queue). Users start
-strictly in descriptor order, so a user that waits blocks the users behind it.
+The next tile of a user follows in the next frame when the result queue has room (section Result
+queue). A user's first tile follows when its buffers are loaded, its model is ready and the queue
+has room. Users start strictly in descriptor order, so a user that waits blocks the users behind
+it.
 
 Scheduler
 ---------
@@ -328,11 +329,10 @@ frame f - 1 is presented in frame f. The slots of one frame are listed below.
    * - 31
      - Bank mux register and token registers load at the end of the cycle
 
-Accepted descriptors wait in a queue of four ahead of the loader. The loader takes the next
-descriptor only when its target buffer is free and both streams of the previous user are complete,
-and it then fills the history and candidate buffers at the same time. With the unit idle, the first
-token of a user is presented 19 to 50 cycles after the last beat of its streams is accepted. The
-spread comes from the place in the frame at which the loaded buffer reaches the decision.
+Accepted descriptors wait in the descriptor port's input and skid registers and in a queue of
+four, so up to six wait ahead of the loader. The loader takes the next descriptor only when its
+target buffer is free and both streams of the previous user are complete, and it then fills the
+history and candidate buffers at the same time.
 
 Control carried by each item
 ----------------------------
@@ -515,7 +515,10 @@ idle lanes of a partial tile count as busy in both. The limit is 95. The first u
 pipeline fill at the end are the only planned losses, because every later user is loaded into the
 free buffer while the current one computes. The workload run at ``LANES`` = 3 measures 99.91.
 
-The latencies that set these losses are listed below.
+The latencies that set these losses are listed below. They hold with no other user in flight, the
+user's model ready and the sink ready, and count clk edges from the edge that accepts the beat or
+loads the token. A is the number of active lanes in the tile, min(C, ``LANES``) for a user's
+first tile. The first token waits for the next decision, which spreads its latency over a frame.
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +526,13 @@ The latencies that set these losses are listed below.
 
    * - Interval
      - Core cycles
-   * - Last stream beat of a user accepted to its first token, unit idle
-     - 19 to 50
-   * - Token of a tile's last item presented to res_tvalid of its first result, sink ready
-     - about 99 to 109
+   * - Later of a user's descriptor and last stream beat accepted, to its first token
+     - 18 to 52, and at most 49 when either stream carries three or more beats
+   * - Token of a tile's last item loaded, to res_tvalid of the tile's first result
+     - 105 + A
+   * - Later of a user's descriptor and last stream beat accepted, to its first res_tvalid
+     - 32 (N - 1) + 123 + A to 32 (N - 1) + 157 + A, and at most 32 (N - 1) + 154 + A when either
+       stream carries three or more beats
 
 Memories
 ========
