@@ -322,9 +322,9 @@ clk_csr cycle of csr_req falling. The rise bounds exclude any time the core spen
 for a request raised during or just after a csr reset they count from exit edge 6 of that reset
 (section Latencies). No access waits on the computation, the streams or the result sink.
 
-The latencies at the rated clocks, counted as the bound is, are listed below. A commit and a
-MODEL_CTRL write spend a first core cycle on their checks, and each model load then takes three to
-five core cycles, because it shares the weight memory with the layer 1 reads.
+The latencies at the rated clocks, counted as the bound is, are listed below. A commit that is
+taken and a MODEL_CTRL write spend a first core cycle on their checks, and each model load then
+takes three to five core cycles, because it shares the weight memory with the layer 1 reads.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +332,9 @@ five core cycles, because it shares the weight memory with the layer 1 reads.
 
    * - Access
      - clk_csr cycles
-   * - Read, or write other than a commit or a MODEL_CTRL write
+   * - Read, or write other than a taken commit or a MODEL_CTRL write
      - 4 to 5
-   * - Commit (write of slice 7)
+   * - Commit (write of slice 7) that is taken
      - 5
    * - MODEL_CTRL write (no load, one or both models)
      - 5, 5 to 6, 6 to 7
